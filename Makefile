@@ -182,6 +182,7 @@ clean-flow:
 	rm -rf $(BUILD)
 
 -include model/model.mk
+include $(wildcard tests/*/check.mk)
 
 # ------------------------------------------------------------------------------
 # Scan shift and four-state simulations
@@ -212,3 +213,41 @@ check-four-state:
 
 test-check-four-state:
 	tests/four_state/test_check_four_state.sh $(CHECKS)/four_state/cases
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+FINAL_DB       := $(BUILD)/6_final.odb
+FINAL_GDS      := $(BUILD)/6_final.gds
+SIGNOFF_OUT    := $(BUILD)/signoff_full
+
+.PHONY: signoff signoff-tool signoff-own
+
+# Every stage is rebuilt as needed, then sign-off and the own checks run on
+# the final database. Both parts always run, and either one failing fails
+# the target.
+signoff: $(FINAL_GDS) final-timing final-image
+	status=0; \
+	$(MAKE) signoff-tool || status=1; \
+	$(MAKE) -k signoff-own || status=1; \
+	exit $$status
+
+signoff-tool: $(FINAL_GDS)
+	$(SIGNOFF) --out $(SIGNOFF_OUT)
+
+OWN_CHECKS := \
+    "check-floorplan CHECK_DB=$(FINAL_DB)" \
+    "check-scan SCAN_DB=$(FINAL_DB)" \
+    "check-four-state RESET_NETLIST=$(BUILD)/6_final.v" \
+    "report-clock-tree" \
+    "check-topmetal2" \
+    "check-load-case-ir" \
+    "check-bist-netlist"
+
+signoff-own: $(FINAL_GDS)
+	status=0; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) $$check || { echo "own check failed: $$check"; status=1; }; \
+	done; \
+	exit $$status

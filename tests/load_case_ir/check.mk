@@ -1,0 +1,22 @@
+# ==============================================================================
+# check.mk  Static drop and current density of both load cases
+# ==============================================================================
+
+LOAD_CASE_DB       ?= $(BUILD)/6_final.odb
+LOAD_CASE_SPEF     ?=
+LOAD_CASE_DIR       = $(CHECKS)/load_case_ir
+
+# Limits at 1.25 times each load case's power
+LOAD_CASE_ENV       = THREADS=3 POWER_SCALE=1.25 DROP_LIMIT_PCT=2.0 EM_LIMIT_PCT=70
+
+.PHONY: check-load-case-ir test-check-load-case-ir
+
+check-load-case-ir:
+	$(LOAD_CASE_ENV) tests/load_case_ir/check_load_case_ir.sh $(LOAD_CASE_DB) $(LOAD_CASE_DIR) $(LOAD_CASE_SPEF)
+
+# The grid fed by one VDD tap must fail on the taps and on the drop of VDD
+# in both load cases.
+test-check-load-case-ir:
+	CHECK_DB=$(LOAD_CASE_DB) CASE_DB=$(LOAD_CASE_DIR)/cases/one_tap.odb \
+	    openroad -no_init -no_splash -exit -threads 3 tests/cases/load_case_ir_taps.tcl
+	tests/load_case_ir/test_check_load_case_ir.sh $(LOAD_CASE_DIR)/cases "$(LOAD_CASE_ENV)" $(LOAD_CASE_SPEF)

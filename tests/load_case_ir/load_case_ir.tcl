@@ -1,0 +1,261 @@
+# ==============================================================================
+# load_case_ir.tcl  Static drop and current density of one load case
+# ==============================================================================
+
+source [file join [file dirname [info script]] .. .. flow settings.tcl]
+
+proc microns {dbu} {
+    return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+set_thread_count $::env(THREADS)
+
+set load_case $::env(LOAD_CASE)
+set out_dir   $::env(OUT_DIR)
+set scale     $::env(POWER_SCALE)
+set here      [file dirname [info script]]
+file mkdir $out_dir
+
+# ------------------------------------------------------------------------------
+# Design at the typical corner
+# ------------------------------------------------------------------------------
+
+# Power and drop are taken at the nominal supply of the kit's typical corner.
+set supply_volts 1.2
+read_db $::env(CHECK_DB)
+define_corners typ
+read_liberty -corner typ $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+read_liberty -corner typ $sram_dir/lib/${sram_master}_typ_1p20V_25C.lib
+
+set mode [dict get {workload func bist bist} $load_case]
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+
+# Only the wire models of the platform are taken for the estimate. Its layer
+# resistances are fitted for signal timing and would replace the kit's in
+# the grid analysis.
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    read_spef $::env(SPEF)
+    set parasitics "SPEF [file tail $::env(SPEF)]"
+} else {
+    set rc [open $platform_dir/setRC.tcl]
+    foreach line [split [read $rc] \n] {
+        if {[regexp {^\s*set_wire_rc\s} $line]} {
+            eval $line
+        }
+    }
+    close $rc
+    set routed 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+            set routed 1
+            break
+        }
+    }
+    if {$routed} {
+        extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+        set parasitics extracted
+    } else {
+        estimate_parasitics -placement
+        set parasitics "placement estimate"
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Activity from the bench
+# ------------------------------------------------------------------------------
+
+# Flops keep their RTL register's name up to the cell suffix that synthesis
+# appends, so each flop output takes that register bit's toggles.
+set pins_file $out_dir/activity_pins.txt
+set pins [open $pins_file w]
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name   [$inst getName]
+    set signal [string map {\\ {}} [lindex [split $name \$] 0]]
+    if {[$master isBlock]} {
+        foreach term [$inst getITerms] {
+            set mterm [$term getMTerm]
+            if {[$mterm getIoType] eq "OUTPUT"} {
+                puts $pins "macro $name/[$mterm getName] $signal.[$mterm getName]"
+            }
+        }
+    } elseif {[regexp {^sg13g2_(s?df|dl[hl])} [$master getName]]} {
+        foreach term [$inst getITerms] {
+            set mterm [$term getMTerm]
+            if {[$mterm getIoType] ne "OUTPUT" || [$term getNet] eq "NULL"} continue
+            set kind [expr {[$mterm getName] eq "Q_N" ? "flopn" : "flop"}]
+            puts $pins "$kind $name/[$mterm getName] $signal"
+        }
+    }
+}
+foreach port [get_ports -filter "direction == input"] {
+    set port_name [get_full_name $port]
+    if {![sta::is_clock_src [sta::get_port_pin $port]]} {
+        puts $pins "port $port_name $port_name"
+    }
+}
+close $pins
+
+set activity_file $out_dir/activity.tcl
+puts [exec python3 $here/map_activity.py $::env(SAIF) $::env(FROM_NS) $::env(TO_NS) \
+    $::env(SAIF_SCOPE) $pins_file $activity_file]
+source $activity_file
+
+# ------------------------------------------------------------------------------
+# Power by instance
+# ------------------------------------------------------------------------------
+
+# STA takes the enables of a macro's clock-pin energy table as independent,
+# which they are not (a read raises the enable and the read strobe
+# together). The enables are therefore held in the idle state, whose entry
+# is zero, and each macro's access energy is charged from the counted
+# accesses instead.
+set macro_file $out_dir/macro_power.txt
+puts [exec python3 $here/macro_power.py $sram_dir/lib/${sram_master}_typ_1p20V_25C.lib \
+    $::env(SIMULATION_LOG) $::env(FROM_NS) $::env(TO_NS) $::env(SAIF_SCOPE) $macro_file]
+set access_mw [dict create]
+set macro_total_mw 0.0
+set macros [open $macro_file]
+foreach line [split [read $macros] \n] {
+    if {[llength $line] == 2} {
+        dict set access_mw [lindex $line 0] [lindex $line 1]
+        set macro_total_mw [expr {$macro_total_mw + [lindex $line 1]}]
+    }
+}
+close $macros
+
+set macro_count 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set plain [string map {\\ {}} [$inst getName]]
+    if {![dict exists $access_mw $plain]} {
+        error "macro $plain has no counted accesses"
+    }
+    set name [$inst getName]
+    foreach {pin duty} {A_MEN 1 A_WEN 0 A_REN 0 A_BIST_MEN 1 A_BIST_WEN 0 A_BIST_REN 0} {
+        set_power_activity -pins [get_pins $name/$pin] -density 0 -duty $duty
+    }
+    incr macro_count
+}
+if {$macro_count != [dict size $access_mw]} {
+    error "$macro_count macros in the database, [dict size $access_mw] counted in simulation"
+}
+
+set corner [sta::cmd_scene]
+set groups [sta::design_power $corner]
+set sta_total_mw [expr {[lindex $groups 3] * 1e3}]
+set total_mw [expr {$sta_total_mw + $macro_total_mw}]
+report_power > $out_dir/power.rpt
+
+set instance_count 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set cell [get_cells $name]
+    set watts [lindex [sta::instance_power $cell $corner] 3]
+    set plain [string map {\\ {}} $name]
+    if {[dict exists $access_mw $plain]} {
+        set watts [expr {$watts + [dict get $access_mw $plain] * 1e-3}]
+    }
+    set_pdnsim_inst_power -inst $name -power [expr {$watts * $scale}]
+    incr instance_count
+}
+
+set summary [open $out_dir/power.txt w]
+puts $summary "case $load_case"
+puts $summary "corner typ"
+puts $summary "supply_v $supply_volts"
+puts $summary "parasitics $parasitics"
+puts $summary "sta_mw $sta_total_mw"
+puts $summary "macro_access_mw $macro_total_mw"
+puts $summary "total_mw $total_mw"
+puts $summary "scale $scale"
+puts $summary "instances $instance_count"
+close $summary
+puts "power of $load_case: STA [format %.3f $sta_total_mw] mW, macro accesses [format %.3f $macro_total_mw] mW, total [format %.3f $total_mw] mW ($parasitics)"
+
+# ------------------------------------------------------------------------------
+# Supply taps
+# ------------------------------------------------------------------------------
+
+# The rails are fed only at the block pins, so each pin is listed with its
+# layer and edge for the summary to hold against the floorplan's taps.
+set die [$block getDieArea]
+set tap_report [open $out_dir/taps.txt w]
+foreach {edge nets} $taps {
+    foreach net_name [lsort -unique $nets] {
+        puts $tap_report "expected $net_name $edge [llength [lsearch -all $nets $net_name]]"
+    }
+}
+foreach net_name {VDD VSS} {
+    set term [$block findBTerm $net_name]
+    if {$term eq "NULL"} continue
+    foreach pin [$term getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[$box yMax] == [$die yMax]} {
+                set edge north
+            } elseif {[$box yMin] == [$die yMin]} {
+                set edge south
+            } else {
+                set edge inside
+            }
+            puts $tap_report "tap $net_name $edge [[$box getTechLayer] getName] [microns [expr {([$box xMin] + [$box xMax]) / 2}]]"
+        }
+    }
+}
+close $tap_report
+
+# ------------------------------------------------------------------------------
+# Grid analysis
+# ------------------------------------------------------------------------------
+
+# The grid is solved with the kit's resistances, read from the technology
+# LEF. The database's layers can carry values fitted for signal estimates,
+# since set_layer_rc without a corner writes them into the technology.
+set tech [[ord::get_db] getTech]
+set dbu_per_micron [$tech getDbUnitsPerMicron]
+set lef [open $tech_lef]
+set layer_name ""
+foreach line [split [read $lef] \n] {
+    if {[regexp {^LAYER\s+(\S+)} $line -> layer_name]} continue
+    if {[regexp {^END\s+(\S+)} $line -> ended] && $ended eq $layer_name} {
+        set layer_name ""
+        continue
+    }
+    if {$layer_name eq ""} continue
+    set layer [$tech findLayer $layer_name]
+    if {[regexp {^\s*RESISTANCE\s+RPERSQ\s+([\d.eE+-]+)} $line -> ohms]} {
+        set width [expr {double([$layer getWidth]) / $dbu_per_micron}]
+        set_layer_rc -layer $layer_name -resistance [expr {$ohms / $width / 1000.0}]
+    } elseif {[regexp {^\s*RESISTANCE\s+([\d.eE+-]+)} $line -> ohms] && [$layer getType] eq "CUT"} {
+        set_layer_rc -via $layer_name -resistance [expr {$ohms / 1000.0}]
+    }
+}
+close $lef
+
+# Grid shapes, to tell straps and rails from the pins of cells and macros
+foreach net {VDD VSS} {
+    set shapes [open $out_dir/shapes_$net.txt w]
+    foreach wire [[$block findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia]} continue
+            puts $shapes "[[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+        }
+    }
+    close $shapes
+}
+
+set_pdnsim_net_voltage -net VDD -voltage $supply_volts
+set_pdnsim_net_voltage -net VSS -voltage 0.0
+set_debug_level PSM resistance 1
+foreach net {VDD VSS} {
+    utl::teeStringBegin
+    analyze_power_grid -net $net -corner typ -enable_em -em_outfile $out_dir/em_$net.csv \
+        -voltage_file $out_dir/voltage_$net.csv -error_file $out_dir/error_$net.rpt
+    write_pg_spice -net $net -corner typ $out_dir/grid_$net.sp
+    set log [utl::teeStringEnd]
+    set psm_log [open $out_dir/psm_$net.log w]
+    puts $psm_log $log
+    close $psm_log
+}

@@ -1,0 +1,110 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# summary.py  Load case table and verdict against the limits
+# ==============================================================================
+
+import os
+import sys
+
+if len(sys.argv) < 3:
+    sys.exit("usage: summary.py WORK_DIR CASE...")
+work = sys.argv[1]
+cases = sys.argv[2:]
+drop_limit_pct = float(os.environ.get("DROP_LIMIT_PCT", "2.0"))
+em_limit_pct = float(os.environ.get("EM_LIMIT_PCT", "70.0"))
+failures = []
+
+
+def read_pairs(path):
+    values = {}
+    extra = []
+    if not os.path.isfile(path):
+        sys.exit(f"load case IR: FAIL (missing {path})")
+    for line in open(path):
+        key, _, value = line.rstrip("\n").partition(" ")
+        if key in ("layer", "problem", "tap", "expected"):
+            extra.append((key, value))
+        else:
+            values[key] = value
+    return values, extra
+
+
+# ------------------------------------------------------------------------------
+# Taps
+# ------------------------------------------------------------------------------
+
+first = os.path.join(work, cases[0])
+_, tap_lines = read_pairs(os.path.join(first, "taps.txt"))
+expected = {}
+found = {}
+for key, value in tap_lines:
+    fields = value.split()
+    if key == "expected":
+        expected[(fields[0], fields[1])] = int(fields[2])
+    else:
+        net, edge, layer = fields[:3]
+        if edge == "inside" or layer != "TopMetal1":
+            failures.append(f"taps: {net} pin at x {fields[3]} um is on {layer}, {edge}, not a TopMetal1 tap at the north or south edge")
+        found[(net, edge)] = found.get((net, edge), 0) + 1
+if not expected:
+    failures.append("taps: the floorplan lists no taps")
+for key in sorted(set(expected) | set(found)):
+    if key[1] == "inside":
+        continue
+    if found.get(key, 0) != expected.get(key, 0):
+        failures.append(f"taps: {key[0]} has {found.get(key, 0)} taps on the {key[1]} edge, the floorplan has {expected.get(key, 0)}")
+
+# ------------------------------------------------------------------------------
+# Table
+# ------------------------------------------------------------------------------
+
+rows = []
+totals = {}
+scale = None
+for case in cases:
+    power, _ = read_pairs(os.path.join(work, case, "power.txt"))
+    try:
+        total_mw = float(power["total_mw"])
+        scale = float(power["scale"])
+        corner = power["corner"]
+        supply = float(power["supply_v"])
+    except (KeyError, ValueError):
+        sys.exit(f"load case IR: FAIL (power figures of {case} unread)")
+    totals[case] = (total_mw, float(power["sta_mw"]), float(power["macro_access_mw"]), power["parasitics"])
+    for net in ("VDD", "VSS"):
+        rail, extra = read_pairs(os.path.join(work, case, f"rail_{net}.txt"))
+        try:
+            drop_mv = float(rail["drop_v"]) * 1e3
+            em_pct = float(rail["em_ratio"]) * 100
+            em_object = rail["em_object"]
+            drop_pin = rail["drop_pin"]
+        except (KeyError, ValueError):
+            sys.exit(f"load case IR: FAIL (figures of {case} on {net} unread)")
+        drop_pct = drop_mv / (supply * 1e3) * 100
+        rows.append((case, net, total_mw, drop_mv, drop_pct, em_pct, em_object, drop_pin))
+        for key, value in extra:
+            if key == "problem":
+                failures.append(f"{case} {net}: {value}")
+        if drop_pct > drop_limit_pct:
+            failures.append(f"drop: {case} {net} drops {drop_mv:.1f} mV ({drop_pct:.2f}%) at {drop_pin}, limit {drop_limit_pct}%")
+        if em_pct >= em_limit_pct:
+            failures.append(f"current density: {case} {net} reaches {em_pct:.1f}% of the DC limit in {em_object}, limit {em_limit_pct}%")
+
+print(f"Load cases at {scale:g} times their power, typical corner ({corner}, {supply:g} V), fed at the block pins only")
+print(f"{'case':<10}{'rail':<6}{'power mW':>10}{'drop mV':>10}{'drop %':>8}{'EM %':>8}  worst current density")
+for case, net, total_mw, drop_mv, drop_pct, em_pct, em_object, drop_pin in rows:
+    print(f"{case:<10}{net:<6}{total_mw:>10.1f}{drop_mv:>10.2f}{drop_pct:>8.2f}{em_pct:>8.1f}  {em_object}")
+for case, net, total_mw, drop_mv, drop_pct, em_pct, em_object, drop_pin in rows:
+    print(f"worst drop {case} {net}: {drop_pin}")
+for case, (total_mw, sta_mw, macro_mw, parasitics) in totals.items():
+    print(f"power {case}: {total_mw:.1f} mW at 1x ({sta_mw:.1f} mW from STA, {macro_mw:.1f} mW of counted macro accesses; {parasitics})")
+heavier = max(totals, key=lambda case: totals[case][0])
+print(f"heavier load case: {heavier}")
+print(f"limits: drop {drop_limit_pct}% of the supply per rail, current density under {em_limit_pct}% of the DC limit")
+
+for failure in failures:
+    print(f"FAIL {failure}")
+if failures:
+    print("load case IR: FAIL")
+    sys.exit(1)
+print("load case IR: PASS")
