@@ -276,14 +276,15 @@ result routing_layers [expr {[llength $layer_faults] == 0}] \
 # ------------------------------------------------------------------------------
 
 # A chain runs from scan_in[i] through the scan data pins of its flops to
-# scan_out[i]; buffers and inverters on the way are passed through.
+# scan_out[i]; buffers, inverters and the lockup latch on the way are
+# passed through.
 proc next_loads {net} {
     set loads {}
     foreach term [$net getITerms] {
         if {[$term isOutputSignal]} continue
         set inst [$term getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+        if {[regexp {^sg13g2_(buf|inv|dlygate)} $master] || ($master eq [lindex $lockup_cell 0] && [[$term getMTerm] getName] eq "D")} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                     lappend loads {*}[next_loads [$out getNet]]

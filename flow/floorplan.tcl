@@ -122,7 +122,7 @@ set least_channel $channel
 # Outline
 # ------------------------------------------------------------------------------
 
-set stack_width  [expr {$west_strip + 3 * $macro_width + $keep_out + $vertical_channel + $east_strip}]
+set stack_width  [expr {$west_strip + 3 * $macro_width + $column_gap + $vertical_channel + $east_strip}]
 set stack_height [expr {6 * $macro_height + 2 * $keep_out}]
 foreach width [dict values $channel] {
     set stack_height [expr {$stack_height + $width}]
@@ -176,7 +176,7 @@ set macros [macros_by_role]
 
 set column_x [dict create \
     west   [snap_up $west_strip $site_width] \
-    centre [snap_up [expr {$west_strip + $macro_width + $keep_out}] $site_width] \
+    centre [snap_up [expr {$west_strip + $macro_width + $column_gap}] $site_width] \
     east   [snap_down [expr {$core_width - $east_strip - $macro_width}] $site_width]]
 
 set row_y [dict create]

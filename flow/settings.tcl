@@ -32,6 +32,7 @@ set abc_load_ff       6.0
 set tie_high          {sg13g2_tiehi L_HI}
 set tie_low           {sg13g2_tielo L_LO}
 set pass_buffer       {sg13g2_buf_1 A X}
+set lockup_cell       {sg13g2_dllrq_1 D GATE_N Q}
 
 # Clock gates come only from the clock_gate wrapper, and scan flops only from
 # scan replacement, so synthesis never picks either.
@@ -60,6 +61,10 @@ set track_share       0.6
 set west_strip        230.0
 set east_strip        100.0
 
+# Nets between the north and middle channels cross the pair rows between
+# the west and centre columns, where Metal2 and Metal4 are free.
+set column_gap        140.0
+
 # Macros by pair row and column, north slot first. The coefficient macro
 # faces north into the compute area; every other pin edge faces its channel.
 set macro_rows {
@@ -75,6 +80,24 @@ set macro_roles {
     cache       {prefetch_cache|cache}
     state       {state_store|state}
 }
+
+# ------------------------------------------------------------------------------
+# Placement regions
+# ------------------------------------------------------------------------------
+
+# Registers by name, with their fan-in logic, and the core area (um, from
+# the core origin) that holds them in the first placement. The request
+# queue and refill master stand in the west strip between the south and
+# middle channels. The decoder, ring directory and mix accumulators stand in
+# the east column, so that the channels carry buses and no logic of their
+# own. The directory region is about half full and the others less.
+set placement_regions {
+    refill     {cache.queue.* m_axi_* left* refill*}   {0.0    190.0  218.0  1140.0}
+    decoder    {decoder.*}                             {2273.0 975.0  2873.0 1275.0}
+    directory  {cache.directory.*}                     {2050.0 1290.0 3057.0 1895.0}
+    mix        {mix.*}                                 {2273.0 200.0  3147.0 490.0}
+}
+set held_regions      {refill decoder}
 
 # ------------------------------------------------------------------------------
 # Pins
@@ -95,8 +118,10 @@ set pin_layer_vertical    Metal2
 
 set supply_nets       {VDD VSS}
 set rail_width        0.44
-set top_width         10.0
-set top_pitch         100.0
+# Narrow straps at a short pitch keep the Metal1 rails' current under the
+# density limit, for the same via-stack footprint as wide straps.
+set top_width         4.0
+set top_pitch         40.0
 set macro_strap_width   4.0
 set macro_strap_pitch   40.0
 set macro_strap_offset  10.0

@@ -39,6 +39,28 @@ proc falling_edge {inst} {
     return $inverted
 }
 
+# The clock port behind a flop, through buffers, inverters and clock gates
+proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        foreach term [$net getBTerms] {
+            return [$term getName]
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} break
+        set source [$driver getInst]
+        set master [[$source getMaster] getName]
+        if {[string match sg13g2_inv_* $master] || [string match sg13g2_buf_* $master]} {
+            set net [[$source findITerm A] getNet]
+        } elseif {[string match sg13g2_*lgcp_* $master]} {
+            set net [[$source findITerm CLK] getNet]
+        } else {
+            break
+        }
+    }
+    error "no clock port found for [$inst getName]"
+}
+
 proc location {inst} {
     lassign [$inst getLocation] x y
     return [list $x $y]
@@ -96,10 +118,30 @@ foreach port {rst_n ctrl_rst_n} {
         lappend groups $group
     }
 }
+# Control-domain flops close the last chain, behind one lockup latch, so
+# that each chain changes clock domain at most once.
+set core_groups {}
+set control_groups {}
+foreach group $groups {
+    if {[clock_port [lindex $group 0]] eq "ctrl_clk"} {
+        lappend control_groups $group
+    } else {
+        lappend core_groups $group
+    }
+}
 set singles {}
+set control_singles {}
 foreach inst $rising {
-    if {![dict exists $grouped $inst]} {
+    if {[dict exists $grouped $inst]} continue
+    if {[clock_port $inst] eq "ctrl_clk"} {
+        lappend control_singles [list $inst]
+    } else {
         lappend singles [list $inst]
+    }
+}
+foreach inst $falling {
+    if {[clock_port $inst] eq "ctrl_clk"} {
+        error "falling-edge flop [$inst getName] in the control domain"
     }
 }
 
@@ -129,7 +171,7 @@ proc snake_sort {items} {
 }
 
 set falling [snake_sort [lmap inst $falling {list $inst}]]
-set singles [snake_sort $singles]
+set singles [concat [snake_sort $singles] $control_groups [snake_sort $control_singles]]
 
 # Every chain starts with its share of the falling-edge flops, the first
 # chains then take a synchronizer each, and the chains differ in length by
@@ -146,8 +188,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         lset members $chain [concat [lindex $members $chain] $unit]
     }
     incr index $share
-    if {$chain < [llength $groups]} {
-        lset members $chain [concat [lindex $members $chain] [lindex $groups $chain]]
+    if {$chain < [llength $core_groups]} {
+        lset members $chain [concat [lindex $members $chain] [lindex $core_groups $chain]]
     }
 }
 set chain 0
@@ -162,13 +204,44 @@ foreach unit $singles {
 # Connections
 # ------------------------------------------------------------------------------
 
+# A lockup latch, open while the launching clock is low, holds the last
+# core bit for half a period, so the control flop after it has half a
+# period of hold margin whatever the two trees' insertion delays are. A
+# falling-edge flop already launches half a period early and needs none.
+set lockups 0
+proc lockup_latch {previous chain} {
+    global lockups tie_high lockup_cell
+    set block [ord::get_db_block]
+    set latch [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $lockup_cell 0]] scan_lockup_$chain]
+    set tie   [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $tie_high 0]] scan_lockup_tie_$chain]
+    set high  [odb::dbNet_create $block scan_lockup_release_$chain]
+    set out   [odb::dbNet_create $block scan_lockup_$chain]
+    [$tie findITerm [lindex $tie_high 1]] connect $high
+    [$latch findITerm RESET_B] connect $high
+    [$latch findITerm D] connect [[$previous findITerm Q] getNet]
+    [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
+    [$latch findITerm Q] connect $out
+    lassign [$previous getLocation] x y
+    foreach inst [list $latch $tie] {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+    incr lockups
+    return $out
+}
+
 for {set chain 0} {$chain < $chains} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set previous ""
     foreach inst [lindex $members $chain] {
+        if {$previous ne "" && [clock_port $inst] ne [clock_port $previous] && ![falling_edge $previous]} {
+            set net [lockup_latch $previous $chain]
+        }
         set scan_data [$inst findITerm SCD]
         $scan_data disconnect
         $scan_data connect $net
         set net [[$inst findITerm Q] getNet]
+        set previous $inst
     }
 
     # The port was tied low in the RTL; it now takes the last flop's output.
@@ -187,3 +260,4 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     puts [format "scan chain %d: %5d flops" $chain [llength [lindex $members $chain]]]
 }
+puts "scan lockup latches: $lockups"

@@ -84,3 +84,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace the flops after synthesis and the chains are stitched in layout"
+
+# ------------------------------------------------------------------------------
+# Allowed structures
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "a lockup latch joins the core and control parts of a scan chain and holds the shifted bit for half a period"

@@ -63,6 +63,11 @@ def is_flop(instance):
 def is_buffer(instance):
     return instances[instance][0].startswith("sg13g2_buf_")
 
+# A lockup latch passes its data in the low phase, between the launching
+# rising edge and the next one, so it adds no cycle to a chain.
+def is_lockup(instance):
+    return instances[instance][0].startswith("sg13g2_dllrq_")
+
 # ------------------------------------------------------------------------------
 # Clock edge of each flop
 # ------------------------------------------------------------------------------
@@ -104,6 +109,8 @@ def scan_loads(net):
                 reached.append((instance, pin))
             elif is_buffer(instance) and pin == "A":
                 pending.append(instances[instance][1]["X"])
+            elif is_lockup(instance) and pin == "D":
+                pending.append(instances[instance][1]["Q"])
     return reached
 
 reported = {}
