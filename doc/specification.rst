@@ -955,27 +955,26 @@ channels with the run bit clear and then sets it.
 
 The outline is derived from the synthesized content at 52% utilization and an
 aspect ratio of 1.6 to 1. The first synthesis at four lanes replaced the planned
-32,000 instances and 8,000 flops with the figures below (run r01, First
-synthesis and placement). The counts at 3 to 6 lanes are recorded in the same
-run. Every setting exceeds the plan by more than 1.5 times, and LANES stays 4.
+32,000 instances and 8,000 flops with the figures below. The counts at 3 to 6
+lanes are recorded in run r01 (First synthesis and placement). Every setting
+exceeds the plan by more than 1.5 times, and LANES stays 4.
 
 ==========================  =======================  ===================================
 Quantity                    Value                    Basis
 ==========================  =======================  ===================================
-standard cells              51,713                   run r01, ABC buffers excluded
-flops                       9,646                    run r01
-flops with request stage    10,500                   905 added, Yosys count
-cell area                   1.062 mm2                floorplan of runs r01 and r02
+standard cells              52,407                   synthesis of commit 30ded86, ABC
+                                                     buffers excluded
+flops                       10,724                   same synthesis
+cell area                   1.138 mm2                floorplan report, scan flops and
+                                                     tie cells included
 macro area                  2.101 mm2                14 x 784.48 x 191.34 um
-core outline                3,120.0 x 1,950.5 um     (1.062 + 2.101) / 0.52 at 1.60:1
-die outline                 3,140.2 x 1,973.2 um     margins of 10.08 and 11.34 um
-utilization                 52.0% at floorplan,      runs r01 and r02
-                            53.4% after placement
+core outline                3,157.44 x 1,976.94 um   (1.138 + 2.101) / 0.52 at 1.60:1
+die outline                 3,177.60 x 1,999.62 um   margins of 10.08 and 11.34 um
+utilization                 51.9% at floorplan       runs r03 to r07
 ==========================  =======================  ===================================
 
-The outline and the supply taps (section 10.1) are not yet frozen. They are
-fixed at RTL freeze, which is still open, and the cell area above predates the
-request stage of the wrappers.
+The outline is frozen with the RTL (section 9.5). The die's lower left corner
+is the origin of every coordinate in this section and the next.
 
 9.2 Macro placement
 -------------------
@@ -992,28 +991,28 @@ left corner.
 ====================  ===========  ===========  ===========
 Macro                 x (um)       y (um)       Orientation
 ====================  ===========  ===========  ===========
-``cache[0]``          240.90       1,769.04     R0
-``cache[1]``          240.90       1,349.46     MX
-``cache[2]``          1,045.38     1,769.04     R0
-``cache[3]``          1,045.38     1,349.46     MX
-``cache[4]``          240.90       1,137.78     R0
-``cache[5]``          240.90       710.64       MX
-``cache[6]``          1,045.38     1,137.78     R0
-``cache[7]``          1,045.38     710.64       MX
-``state[0]``          240.90       498.96       R0
+``cache[0]``          240.90       1,795.50     R0
+``cache[1]``          240.90       1,364.58     MX
+``cache[2]``          1,165.38     1,795.50     R0
+``cache[3]``          1,165.38     1,364.58     MX
+``cache[4]``          240.90       1,152.90     R0
+``cache[5]``          240.90       718.20       MX
+``cache[6]``          1,165.38     1,152.90     R0
+``cache[7]``          1,165.38     718.20       MX
+``state[0]``          240.90       506.52       R0
 ``state[1]``          240.90       11.34        MX
-``state[2]``          1,045.38     498.96       R0
-``state[3]``          1,045.38     11.34        MX
-``coefficient[0]``    2,245.86     498.96       MX
-``state[4]``          2,245.86     11.34        MX
+``state[2]``          1,165.38     506.52       R0
+``state[3]``          1,165.38     11.34        MX
+``coefficient[0]``    2,283.30     506.52       MX
+``state[4]``          2,283.30     11.34        MX
 ====================  ===========  ===========  ===========
 
 Half A arrives and leaves on the north channel and half B on the middle one, so
 a refill burst goes to one channel and each channel carries 256 read bits east to
-the compute area. The west and centre columns stand 20 um apart, the two macro
-keep-outs of 10 um. Only the fields that the voice post needs (about 250 bits)
-turn north to the compute area, through the vertical channel between the centre
-and east columns.
+the compute area. Metal2 and Metal4 are blocked over the macros, so a net
+between two channels must pass beside a pair row. The west and centre columns
+stand 140 um apart for such nets, and the vertical channel between the centre
+and east columns is 333 um wide.
 
 9.3 Channels and strips
 -----------------------
@@ -1031,24 +1030,30 @@ The widths are given below.
 Channel        Bits crossing   Width from bits  Width
                (estimate)
 =============  ==============  ===============  ========
-north          290             121.5 um         234.3 um
-middle         290             121.5 um         234.3 um
-south          460             181.0 um         293.8 um
-vertical       250             120.0 um         416.0 um
+north          290             121.5 um         243.1 um
+middle         290             121.5 um         243.1 um
+south          460             181.0 um         302.6 um
+vertical       250             120.0 um         333.4 um
 =============  ==============  ===============  ========
 
-The macro rows are snapped to the cell rows, so the gaps between the macro
-edges are 228.2 um in the north channel, 235.8 um in the middle and 296.3 um in
-the south.
+The logic is placed in regions by unit during the first global placement, as
+listed below in um from the core origin (10.08, 11.34). A unit's region holds
+its registers and the logic in their fan-in. The decoder and refill regions
+stay fixed during the timing-driven placement that follows, which otherwise
+draws the decoder into the middle channel and half A's read data across the
+north pair row (run r05, Column gap and placement regions).
 
-A strip of 230 um at the west edge was planned for the AXI4 master, the ring
-directory and the request queue, beside the AXI4 pins, and a strip of 100 um at
-the east edge holds the mix accumulators beside the mix pins. The decoder,
-interpolator and voice post fill the open east column. As placed in run r02
-(Wrapper registers kept apart), the directory logic stands next to the state
-macros and the host port, and the west strip is nearly empty. Density is 50% to
-62% in the channels and the compute area, with a peak bin of 62%. The global
-route of that run used 31% of the routing resources with no overflow.
+==============  ========================================  ===================================
+Region          Units                                     Box (x0, y0, x1, y1 in um)
+==============  ========================================  ===================================
+refill          request queue, AXI4 read master           0, 190, 218, 1,140 (west strip)
+decoder         sample decoder                            2,273, 975, 2,873, 1,275
+directory       ring directory                            2,050, 1,290, 3,057, 1,895
+mix             mix accumulators and output               2,273, 200, 3,147, 490
+==============  ========================================  ===================================
+
+The interpolator and voice post are placed freely and stand in the east column
+and the south channel.
 
 9.4 Macro capture and launch
 ----------------------------
@@ -1064,7 +1069,47 @@ margin with no delay cells. At the duty-cycle limit half a period shrinks from
 The half-cycle path into the falling-edge registers starts at the wrapper's own
 request stage, so it stays local to the macro. Before the stage was added these
 paths started in unit logic, crossed the die and failed placed timing by up to
-0.909 ns (run r02). Placed timing with the request stage is still to be run.
+0.909 ns (run r02). With the request stage placed timing met with ideal clocks
+(run r03).
+
+The clock tree builder clocks the macros about 0.7 ns after the registers that
+take their read data (runs r04 and r06), which the read cannot spare. After the
+tree is built, each macro's clock pins are therefore moved up their branch, one
+buffer at a time, until they arrive no later than the earliest of those registers.
+
+9.5 RTL freeze
+--------------
+
+The RTL is frozen at commit 30ded86, with the outline and supply taps below.
+They are held as limits of the specification from then on, and a later RTL
+change needs a reason from a report, a review finding or a failing test. The
+die and core outlines are listed below in um.
+
+=======  ===============  ========================
+Outline  Lower left       Upper right
+=======  ===============  ========================
+die      0.00, 0.00       3,177.60, 1,999.62
+core     10.08, 11.34     3,167.52, 1,988.28
+=======  ===============  ========================
+
+The supply taps are block pins on TopMetal1, 10 um wide and 10 um deep at the
+die edge, where the chip's TopMetal2 mesh lands. Their positions are given
+below in um.
+
+=====  ======  ===========  =====================  =====================
+Rail   Edge    Layer        x                      y
+=====  ======  ===========  =====================  =====================
+VDD    north   TopMetal1    287.52 to 297.52       1,989.62 to 1,999.62
+VSS    north   TopMetal1    937.52 to 947.52       1,989.62 to 1,999.62
+VDD    north   TopMetal1    1,587.52 to 1,597.52   1,989.62 to 1,999.62
+VSS    north   TopMetal1    2,237.52 to 2,247.52   1,989.62 to 1,999.62
+VDD    north   TopMetal1    2,887.52 to 2,897.52   1,989.62 to 1,999.62
+VSS    south   TopMetal1    337.52 to 347.52       0.00 to 10.00
+VDD    south   TopMetal1    987.52 to 997.52       0.00 to 10.00
+VSS    south   TopMetal1    1,537.52 to 1,547.52   0.00 to 10.00
+VDD    south   TopMetal1    2,187.52 to 2,197.52   0.00 to 10.00
+VSS    south   TopMetal1    2,837.52 to 2,847.52   0.00 to 10.00
+=====  ======  ===========  =====================  =====================
 
 10 Power grid
 =============
@@ -1099,18 +1144,9 @@ would lose the vias of the other rail.
 Each Metal5 edge band joins all the TopMetal1 straps of its rail, which spreads
 the current of the five point taps. Supply enters at five taps a rail, block
 pins on TopMetal1 10 um deep where the chip's TopMetal2 mesh lands, alternating
-VDD and VSS along the north and south edges. The tap positions as derived from
-the present outline are given below, as x in um from the die's west edge. They
-move with the outline and are fixed at RTL freeze.
-
-=====  ====================================================
-Edge   Taps
-=====  ====================================================
-north  VDD 355.08, VSS 905.08, VDD 1,555.08, VSS 2,205.08,
-       VDD 2,855.08
-south  VSS 305.08, VDD 955.08, VSS 1,605.08, VDD 2,155.08,
-       VSS 2,805.08
-=====  ====================================================
+VDD and VSS along the north and south edges. Each tap lies on the TopMetal1
+strap of its rail nearest the middle of its fifth of the edge. The positions
+are frozen with the RTL (section 9.5).
 
 10.2 Budget
 -----------

@@ -284,7 +284,7 @@ proc next_loads {net} {
         if {[$term isOutputSignal]} continue
         set inst [$term getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^sg13g2_(buf|inv|dlygate)} $master] || ($master eq [lindex $lockup_cell 0] && [[$term getMTerm] getName] eq "D")} {
+        if {[regexp {^sg13g2_(buf|inv|dlygate)} $master] || ($master eq [lindex $::lockup_cell 0] && [[$term getMTerm] getName] eq "D")} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                     lappend loads {*}[next_loads [$out getNet]]

@@ -82,6 +82,99 @@ read_constraints $::env(SDC)
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
+# Macro clock pins
+# ------------------------------------------------------------------------------
+
+# The tree builder clocks the macros up to 0.7 ns after the registers that
+# take their read data, and the read leaves no room for that. Each macro's
+# clock pins move up their branch, one buffer at a time, until they arrive
+# no later than the earliest of those registers. A branch net with the
+# fanout limit already reached is passed over. The read's clock-to-output
+# time keeps the hold margin of the read data.
+proc slow_arrival {pin_name} {
+    sta::worst_slack_cmd max
+    set pin [sta::find_pin $pin_name]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $times core_clk slow]} {
+        error "no core_clk arrival at $pin_name"
+    }
+    return [sta::time_sta_ui [dict get $times core_clk slow]]
+}
+
+proc read_registers {macro} {
+    set registers {}
+    set nets {}
+    foreach term [$macro getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+            lappend nets [$term getNet]
+        }
+    }
+    while {[llength $nets]} {
+        set net  [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} continue
+            set inst [$term getInst]
+            set master [$inst getMaster]
+            if {[$master isSequential] && [[$term getMTerm] getName] eq "D"} {
+                lappend registers "[$inst getName]/CLK"
+            } elseif {[regexp {^sg13g2_buf_} [$master getName]]} {
+                lappend nets [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    return $registers
+}
+
+proc load_count {net} {
+    set count 0
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+set moved_pins 0
+foreach macro [[ord::get_db_block] getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set registers [read_registers $macro]
+    if {![llength $registers]} {
+        error "no register takes the read data of [$macro getName]"
+    }
+    set target {}
+    foreach register $registers {
+        lappend target [slow_arrival $register]
+    }
+    set target [tcl::mathfunc::min {*}$target]
+    foreach pin {A_CLK A_BIST_CLK} {
+        set term [$macro findITerm $pin]
+        set name "[$macro getName]/$pin"
+        set before [slow_arrival $name]
+        set net [$term getNet]
+        set chosen NULL
+        while {1} {
+            set driver [driver_of $net]
+            if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} break
+            set net [[[$driver getInst] findITerm A] getNet]
+            if {[load_count $net] >= $clock_cluster_size} continue
+            set chosen $net
+            set input "[[$driver getInst] getName]/A"
+            if {[slow_arrival $input] <= $target} break
+        }
+        if {$chosen ne "NULL" && $before > $target} {
+            $term disconnect
+            $term connect $chosen
+            incr moved_pins
+        }
+        puts [format "macro clock %-56s %.3f ns, earliest read register %.3f ns" $name $before $target]
+    }
+}
+estimate_parasitics -placement
+puts "macro clock pins moved up their branch: $moved_pins"
+
+# ------------------------------------------------------------------------------
 # Control tree delay
 # ------------------------------------------------------------------------------
 

@@ -35,9 +35,12 @@ report_tns -min -digits 3
 # Repair on routed parasitics
 # ------------------------------------------------------------------------------
 
+# Setup reads some 0.5 ns worse on global-route estimates than after the
+# tree and after extraction, and its repair here took about half an hour
+# in run r06, so only hold is repaired at this stage.
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -hold_margin $hold_margin_flow -verbose
+repair_timing -hold -hold_margin $hold_margin_flow -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 

@@ -118,10 +118,8 @@ set pin_layer_vertical    Metal2
 
 set supply_nets       {VDD VSS}
 set rail_width        0.44
-# Narrow straps at a short pitch keep the Metal1 rails' current under the
-# density limit, for the same via-stack footprint as wide straps.
-set top_width         4.0
-set top_pitch         40.0
+set top_width         10.0
+set top_pitch         100.0
 set macro_strap_width   4.0
 set macro_strap_pitch   40.0
 set macro_strap_offset  10.0

@@ -12,15 +12,6 @@ set chains 8
 # Flops by clock edge
 # ------------------------------------------------------------------------------
 
-proc driver_of {net} {
-    foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} {
-            return $term
-        }
-    }
-    return NULL
-}
-
 # A falling-edge register is a rising-edge flop behind a clock inverter.
 proc falling_edge {inst} {
     set net [[$inst findITerm CLK] getNet]
@@ -215,7 +206,7 @@ proc lockup_latch {previous chain} {
     set latch [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $lockup_cell 0]] scan_lockup_$chain]
     set tie   [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $tie_high 0]] scan_lockup_tie_$chain]
     set high  [odb::dbNet_create $block scan_lockup_release_$chain]
-    set out   [odb::dbNet_create $block scan_lockup_$chain]
+    set out   [odb::dbNet_create $block scan_lockup_data_$chain]
     [$tie findITerm [lindex $tie_high 1]] connect $high
     [$latch findITerm RESET_B] connect $high
     [$latch findITerm D] connect [[$previous findITerm Q] getNet]
