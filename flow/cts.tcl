@@ -19,6 +19,33 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -
 # group of loads let the tree builder buffer the true clock above them.
 repair_clock_inverters
 
+# A clock gate is placed beside its enable logic, which can lie a millimetre
+# from its registers, and its weak output then drives the wire to its
+# subtree (1.8 ns of slew and 4 ns of insertion on refill.beat_clk in run
+# r07). Each gate moves to the middle of the registers it clocks, so the
+# long wire falls on its clock input, inside the parent tree.
+set moved_gates 0
+foreach gate [[ord::get_db_block] getInsts] {
+    if {[[$gate getMaster] getName] ne [lindex $clock_gate_cell 0]} continue
+    set net [[$gate findITerm [lindex $clock_gate_cell 1]] getNet]
+    if {$net eq "NULL"} continue
+    set x 0
+    set y 0
+    set count 0
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        lassign [[$term getInst] getLocation] sink_x sink_y
+        set x [expr {$x + $sink_x}]
+        set y [expr {$y + $sink_y}]
+        incr count
+    }
+    if {$count == 0} continue
+    $gate setLocation [expr {$x / $count}] [expr {$y / $count}]
+    incr moved_gates
+}
+detailed_placement
+puts "clock gates moved to their registers: $moved_gates"
+
 # The fanout limit of 8 holds on clock nets too, so leaf clusters take at
 # most 8 sinks. Levels below the clock gates are balanced against the free
 # branches. Clock nets keep the default width and spacing, because their

@@ -20,8 +20,6 @@ if {![grt::have_routes]} {
 # ------------------------------------------------------------------------------
 
 set route_arguments [list \
-    -bottom_routing_layer Metal1 \
-    -top_routing_layer    [lindex $signal_layers end] \
     -output_drc           $stage_dir/reports/route_drc.rpt \
     -drc_report_iter_step 10 \
     -verbose              1]

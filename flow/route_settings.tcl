@@ -15,6 +15,7 @@ set clock_cluster_diameter  50
 set clock_buffer_distance   200
 set clock_delay_step        0.09
 set clock_delay_limit       30
+set clock_gate_cell         {sg13g2_slgcp_1 GCLK}
 
 # Scan shift adds the 0.10 ns pin skew to the 0.05 ns hold uncertainty that
 # the flow constraints carry, so hold is repaired to 0.12 ns.

@@ -55,3 +55,21 @@ file.
      - 2,333
      - not run
      - 3,157.4 x 1,976.9
+   * - r05_decoder_region
+     - 30ded86
+     - clock tree, 5-iteration global route
+     - -0.072 (flow constraints)
+     - -0.387
+     - +0.103 (flow constraints)
+     - 16,552 after 5 iterations
+     - not run
+     - 3,157.4 x 1,976.9
+   * - r06_held_regions
+     - 30ded86
+     - global route
+     - -0.453
+     - -12.990
+     - +0.034
+     - 0
+     - not run
+     - 3,157.4 x 1,976.9
