@@ -9,8 +9,8 @@ The plan of the voice array was reviewed before design work by working concrete
 cases through it: area and pin counts against the floorplan, timing budgets
 across boundaries and corners, the clock and power plans, and the design's own
 hazards. Findings R1 to R16 come from the first review and S1 to S5 from a
-second review of the plan with the first fixes in place. Findings T1 to T3 come
-from the first synthesis and placement runs. Every fault is fixed in the
+second review of the plan with the first fixes in place. Findings T1 to T7 come
+from the synthesis, placement and routing runs. Every fault but T7 is fixed in the
 specification and the RTL.
 
 The findings are listed below with their failing case, severity, fix, and the
@@ -150,13 +150,40 @@ of the Voice array specification, section 8.4.
 |      | path to every ``A_MEN`` failed by 1.106  |          |                                        | ``bist_en`` is not yet placed.     |
 |      | ns (run r01).                            |          |                                        |                                    |
 +------+------------------------------------------+----------+----------------------------------------+------------------------------------+
-| T2   | Half-cycle paths from unit logic to the  | high     | A rising-edge request stage in every   | Placed timing rerun planned        |
-|      | wrappers' falling-edge registers crossed |          | wrapper. Each user presents its        |                                    |
+| T2   | Half-cycle paths from unit logic to the  | high     | A rising-edge request stage in every   | Run r03, placed timing met with    |
+|      | wrappers' falling-edge registers crossed |          | wrapper. Each user presents its        | ideal clocks (+0.363 ns)           |
 |      | the die and failed by up to 0.909 ns     |          | request one cycle earlier, and every   |                                    |
 |      | (run r02).                               |          | macro edge and port timing stays as    |                                    |
 |      |                                          |          | specified.                             |                                    |
 +------+------------------------------------------+----------+----------------------------------------+------------------------------------+
-| T3   | The 512:1 selection of the key-on check  | medium   | The selection is split over two        | Placed timing rerun planned        |
-|      | ran into the host window logic in one    |          | registered cycles. A stale flag can    |                                    |
+| T3   | The 512:1 selection of the key-on check  | medium   | The selection is split over two        | Run r03, placed timing met with    |
+|      | ran into the host window logic in one    |          | registered cycles. A stale flag can    | ideal clocks (+0.363 ns)           |
 |      | cycle and failed by 0.735 ns (run r02).  |          | delay a key-on, never release it.      |                                    |
++------+------------------------------------------+----------+----------------------------------------+------------------------------------+
+| T4   | Global route after the clock tree        | high     | Placement regions put the decoder,     | Runs r05 and r06: overflow 16,552  |
+|      | overflowed by 2,333 (run r04). The       |          | directory and mix in the east column   | after five iterations without      |
+|      | decoder stood in the middle channel and  |          | and the queue and refill master in the | holding, then 0 (global route      |
+|      | drew half A's read buses across the      |          | west strip; the decoder and refill     | converged).                        |
+|      | north pair row, where the macros block   |          | cells stay fixed in the timing-driven  |                                    |
+|      | Metal2 and Metal4.                       |          | pass. A 140 um gap opens between the   |                                    |
+|      |                                          |          | west and centre columns.               |                                    |
++------+------------------------------------------+----------+----------------------------------------+------------------------------------+
+| T5   | The tree builder clocked the macros up   | high     | After the tree each macro's clock pins | Run r07: 19 pins moved, setup      |
+|      | to 0.7 ns after the registers that take  |          | move up their branch until they arrive | after the tree -0.221 ns with the  |
+|      | their read data, and the bank read       |          | no later than the earliest read        | flow constraints.                  |
+|      | failed setup by 0.453 ns (run r06).      |          | register.                              |                                    |
++------+------------------------------------------+----------+----------------------------------------+------------------------------------+
+| T6   | A clock gate placed beside its enable    | high     | Each gate moves to the middle of its   | Run r08 (beat registers clocked at |
+|      | logic drove a millimetre of wire to its  |          | registers before the tree, and beside  | 3.9 ns after the gate move); clock |
+|      | subtree: 1.8 ns of slew and the beat     |          | its only buffer after it. Leaf nets    | slew sign-off in run r08.          |
+|      | registers clocked 3.8 ns late, -2.0 ns   |          | over 0.2 ns of slew at the slow corner |                                    |
+|      | of setup on global-route estimates (run  |          | get a stronger driver or are split.    |                                    |
+|      | r07).                                    |          |                                        |                                    |
++------+------------------------------------------+----------+----------------------------------------+------------------------------------+
+| T7   | Static drop at 1.25 times each load case | high     | Open. Straps of 4 um every 40 um were  | ``make check-load-case-ir`` fails  |
+|      | reaches 2.1 to 2.3% per rail, and the    |          | tried and were worse (run r06).        | on every run so far; listed in     |
+|      | Metal1 rails carry up to 144% of the DC  |          |                                        | signoff/pending.                   |
+|      | current-density limit between the        |          |                                        |                                    |
+|      | TopMetal1 straps (clock-tree database of |          |                                        |                                    |
+|      | run r04).                                |          |                                        |                                    |
 +------+------------------------------------------+----------+----------------------------------------+------------------------------------+

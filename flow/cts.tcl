@@ -101,6 +101,27 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "clock nets split for fanout: $split_nets"
 
+# A gate whose output drives a single buffer moves beside that buffer, so
+# its weak output drives a short wire and the parent tree's buffer drives
+# the long one.
+set gates_beside_buffer 0
+foreach gate [[ord::get_db_block] getInsts] {
+    if {[[$gate getMaster] getName] ne [lindex $clock_gate_cell 0]} continue
+    set net [[$gate findITerm [lindex $clock_gate_cell 1]] getNet]
+    set loads {}
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal]} {
+            lappend loads [$term getInst]
+        }
+    }
+    if {[llength $loads] != 1 || ![regexp {^sg13g2_buf_} [[[lindex $loads 0] getMaster] getName]]} continue
+    lassign [[lindex $loads 0] getLocation] x y
+    $gate setLocation $x $y
+    incr gates_beside_buffer
+}
+detailed_placement
+puts "clock gates moved beside their only buffer: $gates_beside_buffer"
+
 # Port budgets count from the tree's mean arrival, so the constraints are
 # read again once the tree exists.
 set ::clock_tree_built 1
@@ -200,6 +221,58 @@ foreach macro [[ord::get_db_block] getInsts] {
 }
 estimate_parasitics -placement
 puts "macro clock pins moved up their branch: $moved_pins"
+
+# ------------------------------------------------------------------------------
+# Clock slew
+# ------------------------------------------------------------------------------
+
+# Leaf nets whose sinks see more than the slew limit at the slow corner get
+# the strongest buffer, and where they have it already, their sinks are
+# split in two groups behind buffers of their own.
+set upsized 0
+set split 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} continue
+    set source [$driver getInst]
+    if {![regexp {^sg13g2_buf_} [[$source getMaster] getName]]} continue
+    set worst 0.0
+    set loads {}
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set name "[[$term getInst] getName]/[[$term getMTerm] getName]"
+        set slew [get_property [sta::find_pin $name] slew_max]
+        set worst [expr {max($worst, $slew)}]
+        lassign [$term getAvgXY] found x y
+        lappend loads [list $x $y $name]
+    }
+    if {$worst <= $clock_leaf_slew} continue
+    if {[[$source getMaster] getName] ne $clock_root_buffer} {
+        replace_cell [$source getName] $clock_root_buffer
+        incr upsized
+        continue
+    }
+    if {[llength $loads] < 2} continue
+    set loads [lsort -integer -index 0 $loads]
+    set half  [expr {([llength $loads] + 1) / 2}]
+    foreach group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+        set x 0
+        set y 0
+        set pins {}
+        foreach load $group {
+            set x [expr {$x + [lindex $load 0]}]
+            set y [expr {$y + [lindex $load 1]}]
+            lappend pins [sta::find_pin [lindex $load 2]]
+        }
+        set location [list [microns [expr {$x / [llength $group]}]] [microns [expr {$y / [llength $group]}]]]
+        insert_buffer -buffer_cell [lindex $clock_buffers end] -load_pins $pins -location $location \
+            -buffer_name clock_slew_$split -net_name clock_slew_$split
+        incr split
+    }
+}
+estimate_parasitics -placement
+puts "clock leaf nets over the slew limit: $upsized drivers upsized, $split buffers added"
 
 # ------------------------------------------------------------------------------
 # Control tree delay

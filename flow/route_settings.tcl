@@ -17,6 +17,10 @@ set clock_delay_step        0.09
 set clock_delay_limit       30
 set clock_gate_cell         {sg13g2_slgcp_1 GCLK}
 
+# Sign-off holds clock-pin slew to 150 ps at the typical corner, about
+# 0.23 ns at the slow corner on these leaves; the tree is built to 0.2 ns.
+set clock_leaf_slew         0.20
+
 # Scan shift adds the 0.10 ns pin skew to the 0.05 ns hold uncertainty that
 # the flow constraints carry, so hold is repaired to 0.12 ns.
 set hold_margin_flow        0.12
