@@ -83,7 +83,7 @@ ROUTE_THREADS   := 8
 ROUTE_LIB       := $(FLOW_LIB) flow/route_settings.tcl
 OPENROAD_ROUTE  := openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 
-.PHONY: cts global-route route gds final-timing cts-timing final-image
+.PHONY: cts global-route route eco gds final-timing cts-timing final-image
 
 $(BUILD)/cts.inputs: $(BUILD)/4_place.odb flow/cts.tcl $(ROUTE_LIB) $(SDC_FLOW) FORCE
 	$(call stamp)
@@ -94,7 +94,10 @@ $(BUILD)/global_route.inputs: $(BUILD)/5_cts.odb flow/global_route.tcl $(ROUTE_L
 $(BUILD)/route.inputs: $(BUILD)/5_global_route.odb flow/route.tcl $(ROUTE_LIB) $(SDC_FLOW) FORCE
 	$(call stamp)
 
-$(BUILD)/finish.inputs: $(BUILD)/6_route.odb flow/finish.tcl $(ROUTE_LIB) FORCE
+$(BUILD)/eco.inputs: $(BUILD)/6_route.odb flow/eco.tcl flow/extract.tcl $(ROUTE_LIB) $(SDC_FLOW) FORCE
+	$(call stamp)
+
+$(BUILD)/finish.inputs: $(BUILD)/6_eco.odb flow/finish.tcl $(ROUTE_LIB) FORCE
 	$(call stamp)
 
 cts: $(BUILD)/5_cts.odb
@@ -109,10 +112,18 @@ route: $(BUILD)/6_route.odb
 $(BUILD)/6_route.odb: $(BUILD)/route.inputs
 	GLOBAL_ROUTE_DB=$(BUILD)/5_global_route.odb SDC=constraints/flow.sdc $(OPENROAD_ROUTE) -log $(BUILD)/6_route.log flow/route.tcl
 
+# Timing repair on the routed wires, then a new detailed route of the nets
+# that it touched
+eco: $(BUILD)/6_eco.odb
+$(BUILD)/6_eco.odb: $(BUILD)/eco.inputs
+	ROUTE_DB=$(BUILD)/6_route.odb SPEF=$(BUILD)/6_route.spef $(OPENROAD_ROUTE) -log $(BUILD)/6_route_spef.log flow/extract.tcl
+	ROUTE_DB=$(BUILD)/6_route.odb ROUTE_SPEF=$(BUILD)/6_route.spef SDC=constraints/flow.sdc \
+	    $(OPENROAD_ROUTE) -log $(BUILD)/6_eco.log flow/eco.tcl
+
 gds: $(BUILD)/6_final.gds
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.gds
 $(BUILD)/6_final.gds: $(BUILD)/finish.inputs
-	ROUTE_DB=$(BUILD)/6_route.odb $(OPENROAD_ROUTE) -log $(BUILD)/6_final.log flow/finish.tcl
+	ROUTE_DB=$(BUILD)/6_eco.odb $(OPENROAD_ROUTE) -log $(BUILD)/6_final.log flow/finish.tcl
 
 # Each mode at each corner, one corner to a session as in sign-off
 STAGE_MODES     := func bist shift

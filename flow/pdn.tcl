@@ -43,11 +43,13 @@ add_pdn_stripe -grid core -layer Metal5 -width $band_width -spacing $band_spacin
 # coefficient and state macros holds a strap of each rail.
 set core_width [microns [$core dx]]
 set top_offset [expr {fmod($core_width - 3 * $top_pitch / 4, $top_pitch)}]
-add_pdn_stripe -grid core -layer TopMetal1 -width $top_width \
-    -pitch $top_pitch -spacing [expr {$top_pitch / 2 - $top_width}] \
+add_pdn_stripe -grid core -layer TopMetal1 -width $top_core_width \
+    -pitch $top_pitch -spacing [expr {$top_pitch / 2 - $top_core_width}] \
     -offset $top_offset -starts_with POWER -extend_to_boundary
 
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Each rail stack keeps a few cuts, so it blocks about 2.4 um of the Metal2
+# to Metal4 tracks under a strap instead of the strap's whole width.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $stack_cuts
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # The macros' supply pins run north-south on Metal4. Macros under an edge
@@ -79,6 +81,26 @@ add_pdn_connect -grid inner_macros -layers {Metal5 TopMetal1}
 pdngen -dont_add_pins
 
 # ------------------------------------------------------------------------------
+# Strap widening
+# ------------------------------------------------------------------------------
+
+# pdngen draws each TopMetal1 strap at its core width, and the strap is
+# widened here around the stacks and vias already placed. Straps drawn at
+# full width by pdngen gave about 10 mV more drop at the row ends west of
+# state 4.
+set top_layer [[[ord::get_db] getTech] findLayer TopMetal1]
+set margin    [dbu [expr {($top_width - $top_core_width) / 2}]]
+foreach net_name $supply_nets {
+    foreach wire [[$block findNet $net_name] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $top_layer || [$box getDY] < [$core dy]} continue
+            odb::dbSBox_create $wire $top_layer [expr {[$box xMin] - $margin}] [$box yMin] \
+                [expr {[$box xMax] + $margin}] [$box yMax] STRIPE
+        }
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Taps
 # ------------------------------------------------------------------------------
 
@@ -93,7 +115,7 @@ foreach {edge nets} $taps {
         set best   {}
         foreach wire [$net getSWires] {
             foreach box [$wire getWires] {
-                if {[$box getTechLayer] ne $layer || [$box isVia]} continue
+                if {[$box isVia] || [$box getTechLayer] ne $layer || [$box getDX] != [dbu $top_core_width]} continue
                 set centre [expr {([$box xMin] + [$box xMax]) / 2}]
                 if {$best eq {} || abs($centre - $target) < abs([lindex $best 0] - $target)} {
                     set best [list $centre [$box xMin] [$box xMax]]

@@ -5,14 +5,22 @@
 include = "signoff/voice_array.limits.toml"
 design  = "design.json"
 
+# About 80,000 placed cells and 14 macros: every tool gets three times its
+# default time-out.
+patience = 3
+
 # The control clock is divided from the core clock outside the block, and
 # its rising edges coincide with every other core edge.
 related_clocks = [["core_clk", "ctrl_clk"]]
 
+# The flow's build folder; a trial run elsewhere is judged with -D build=FOLDER.
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb   = "build/flow/6_final.odb"
-gds   = "build/flow/6_final.gds"
+synth = "$build/1_synth.v"
+odb   = "$build/6_final.odb"
+gds   = "$build/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
