@@ -470,6 +470,7 @@ module voice_array_tb;
   // ===========================================================================
 
   bit        bist_done_seen = 0;
+  bit        armed          = 0;
 
   always @(posedge clk) begin
     longint tick;
@@ -486,9 +487,16 @@ module voice_array_tb;
       core_reset_ends.push_back(tick);
     end
 
-    strobe_edge(tick);
-    memory_edge(tick);
-    mix_edge(tick);
+    // Until the power-on reset reaches the registers, two edges after rst_n
+    // is first sampled low, they hold the simulator's initial state, so the
+    // outputs are checked only from the edge after that.
+    armed = core_reset_starts.size() != 0 && tick > core_reset_starts[0];
+
+    if (armed) begin
+      strobe_edge(tick);
+      memory_edge(tick);
+      mix_edge(tick);
+    end
 
     if (core_reset_asserted == tick) begin
       if (last_sweep > sweep_aborted && tick <= last_sweep + BUSY_LAST) sweep_aborted = tick;
@@ -500,14 +508,14 @@ module voice_array_tb;
     model.check_requests();
 
     // ports held while the core is in reset
-    if (core_in_reset_before(tick) && (m_axi_arvalid !== 1'b0 || m_axi_rready !== 1'b0 || mix_valid !== 1'b0))
+    if (armed && core_in_reset_before(tick) && (m_axi_arvalid !== 1'b0 || m_axi_rready !== 1'b0 || mix_valid !== 1'b0))
       bench_fail($sformatf("reset: arvalid %b rready %b mix_valid %b in core reset before edge %0d",
                            m_axi_arvalid, m_axi_rready, mix_valid, tick));
 
     // BIST outputs
     if (bist_done_seen && !core_pin_reset_before(tick) && bist_done !== 1'b1)
       bench_fail($sformatf("bist: bist_done fell before a reset (edge %0d)", tick));
-    if (bist_done === 1'b1 && bist_en) bist_done_seen = 1;
+    if (armed && bist_done === 1'b1 && bist_en) bist_done_seen = 1;
     if (core_pin_reset_before(tick)) bist_done_seen = 0;
 
     if (tick > watchdog_limit) bench_fail($sformatf("watchdog: run still going at edge %0d", tick));
