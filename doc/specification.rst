@@ -1129,9 +1129,17 @@ Metal5      a band 30 um wide for each rail along the north and south
             edges, joined to the Metal4 supply pins of the outer macro
             rows, and straps 4 um wide, one of each rail every 40 um,
             crossing the Metal4 supply pins of every other macro
-TopMetal1   straps 10 um wide, one of each rail every 100 um, running
+TopMetal1   straps 30 um wide, one of each rail every 100 um, running
             north to south over the whole core, and the supply taps
 ==========  ============================================================
+
+Each Metal1 rail joins each TopMetal1 strap of its rail through a stack of
+six cuts a layer, about 2.4 um wide, so a strap blocks about 5% of the
+Metal2 to Metal4 tracks beneath it rather than its whole width. The straps
+are drawn 10 um wide by the grid generator and widened to 30 um around their
+stacks. Wider straps drawn directly gave more drop at the row ends. With
+10 um straps and full-width stacks the drop at 1.25 times the load was 2.1
+to 2.3% and the stacks blocked 20% of the vertical tracks.
 
 The channels carry no Metal5 straps. Straps there were tried first. The grid
 generator dropped the Metal1-to-TopMetal1 vias between parallel Metal5 straps
@@ -1153,9 +1161,8 @@ are frozen with the RTL (section 9.5).
 
 The static drop limit is 2% of the supply at 1.25 times the heavier load case,
 which is 1.6% at the load itself. The budget is derived below. Every figure in
-it is an estimate made before synthesis, to be replaced by the measured power of
-the final netlist. The drop has not yet been analysed on the grid as built,
-which has no Metal5 straps in the channels.
+it is an estimate made before synthesis. The measured load cases and the drop
+on the grid as built are given in section 10.3.
 
 ================================================  =================================
 Quantity                                          Value
@@ -1174,7 +1181,7 @@ current per tap at 1.25 times                     about 40 mA
 Which load case is heavier is decided by the measured logic power, not
 assumed. Straps and vias must stay under 70% of the DC current density limit at
 the same load. With the kit's limits of 15 mA/um for TopMetal1, 2 mA/um for
-Metal5 and 1.4 mA per TopVia1, a 10 um TopMetal1 strap may carry 105 mA and a
+Metal5 and 1.4 mA per TopVia1, a 30 um TopMetal1 strap may carry 315 mA and a
 30 um Metal5 band 42 mA, against about 40 mA at a tap. The TopVia1 arrays under
 each strap must carry its share of about 7 mA at no more than 0.98 mA a via.
 

@@ -29,6 +29,7 @@ set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[string match sg13g2_fill_* [$master getName]]} continue
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
     } else {

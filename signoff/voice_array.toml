@@ -71,12 +71,6 @@ output_ns = [0.0, 10.0]
 # ------------------------------------------------------------------------------
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_n", "ctrl_rst_n"]
-modes  = ["shift"]
-reason = "the tester holds both resets released in scan shift, and test_mode passes them around the synchronizers"
-
-[[crossing]]
 scheme = "reset"
 from   = ["rst_n", "ctrl_rst_n"]
 stages = 3
@@ -101,3 +95,16 @@ reason = "scan flops replace the flops after synthesis and the chains are stitch
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "a lockup latch joins the core and control parts of a scan chain and holds the shifted bit for half a period"
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]",
+          "m_axi_arlen", "m_axi_arsize", "m_axi_arburst", "s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "every refill is an aligned two-beat INCR burst of 16-byte beats, and the AXI4-Lite responses are OKAY or SLVERR only (Voice array interface, sections 1.2 and 1.4)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["m_axi_rlast", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]",
+          "s_axil_arprot", "s_axil_awprot"]
+reason = "the refill master counts its own two beats, and AXI4-Lite address bits 1:0 and the protection fields are ignored (Voice array interface, sections 1.2 and 1.4)"
+

@@ -60,8 +60,9 @@ for found in re.finditer(r"^\s*assign\s+(" + name + r")\s*=\s*(" + name + r")\s*
 def is_flop(instance):
     return instances[instance][0].startswith("sg13g2_sdfrbpq")
 
+# Hold repair puts delay cells on the chains of a routed netlist
 def is_buffer(instance):
-    return instances[instance][0].startswith("sg13g2_buf_")
+    return instances[instance][0].startswith(("sg13g2_buf_", "sg13g2_dlygate"))
 
 # A lockup latch passes its data in the low phase, between the launching
 # rising edge and the next one, so it adds no cycle to a chain.
