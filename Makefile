@@ -94,7 +94,7 @@ $(BUILD)/global_route.inputs: $(BUILD)/5_cts.odb flow/global_route.tcl $(ROUTE_L
 $(BUILD)/route.inputs: $(BUILD)/5_global_route.odb flow/route.tcl $(ROUTE_LIB) $(SDC_FLOW) FORCE
 	$(call stamp)
 
-$(BUILD)/eco.inputs: $(BUILD)/6_route.odb flow/eco.tcl flow/extract.tcl flow/scale_spef.py $(ROUTE_LIB) $(SDC_FLOW) FORCE
+$(BUILD)/eco.inputs: $(BUILD)/6_route.odb flow/eco.tcl flow/extract.tcl $(ROUTE_LIB) $(SDC_FLOW) FORCE
 	$(call stamp)
 
 $(BUILD)/finish.inputs: $(BUILD)/6_eco.odb flow/finish.tcl $(ROUTE_LIB) FORCE
@@ -117,10 +117,8 @@ $(BUILD)/6_route.odb: $(BUILD)/route.inputs
 eco: $(BUILD)/6_eco.odb
 $(BUILD)/6_eco.odb: $(BUILD)/eco.inputs
 	ROUTE_DB=$(BUILD)/6_route.odb SPEF=$(BUILD)/6_route.spef $(OPENROAD_ROUTE) -log $(BUILD)/6_route_spef.log flow/extract.tcl
-	python3 flow/scale_spef.py $(BUILD)/6_route.spef $(BUILD)/6_route_slow.spef 1.12
-	python3 flow/scale_spef.py $(BUILD)/6_route.spef $(BUILD)/6_route_fast.spef 0.88
-	ROUTE_DB=$(BUILD)/6_route.odb SPEF_SLOW=$(BUILD)/6_route_slow.spef SPEF_FAST=$(BUILD)/6_route_fast.spef \
-	    SDC=constraints/flow.sdc $(OPENROAD_ROUTE) -log $(BUILD)/6_eco.log flow/eco.tcl
+	ROUTE_DB=$(BUILD)/6_route.odb ROUTE_SPEF=$(BUILD)/6_route.spef SDC=constraints/flow.sdc \
+	    $(OPENROAD_ROUTE) -log $(BUILD)/6_eco.log flow/eco.tcl
 
 gds: $(BUILD)/6_final.gds
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.gds

@@ -28,8 +28,9 @@ set hold_margin_eco 0.03
 # Placement and global-route estimates set the clock latencies up to half a
 # nanosecond apart from the extracted ones, so hold and setup are repaired
 # here on the routed wires.
-read_spef -corner slow $::env(SPEF_SLOW)
-read_spef -corner fast $::env(SPEF_FAST)
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ROUTE_SPEF)
+}
 puts "routed database before repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -47,12 +48,10 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_design
 repair_timing -hold -hold_margin $hold_margin_eco -verbose
-
 # Buffer removal stops the resizer with a segmentation fault on extracted
-# parasitics, so setup is repaired without it.
-repair_timing -setup -skip_buffer_removal -verbose
+# parasitics, so setup is repaired by sizing and pin swaps only.
+repair_timing -setup -skip_buffer_removal -skip_buffering -skip_gate_cloning -verbose
 detailed_placement
 
 # Nets whose pins were added, moved or resized lose their wires and are
