@@ -9,9 +9,10 @@ The plan of the voice array was reviewed before design work by working concrete
 cases through it: area and pin counts against the floorplan, timing budgets
 across boundaries and corners, the clock and power plans, and the design's own
 hazards. Findings R1 to R16 come from the first review and S1 to S5 from a
-second review of the plan with the first fixes in place. Findings T1 to T7 come
-from the synthesis, placement and routing runs. Every fault but T7 is fixed in the
-specification and the RTL.
+second review of the plan with the first fixes in place. Findings T1 to T8 come
+from the synthesis, placement, routing and sign-off runs. T6 and T7 are
+only partly answered; every other fault is fixed in the specification, the
+flow, the bench or the RTL.
 
 The findings are listed below with their failing case, severity, fix, and the
 test or run that covers each. A cover marked planned has not been run yet. The
@@ -93,25 +94,27 @@ of the Voice array specification, section 8.4.
 |      | multiplexers fill 72% of a west strip    |          |                                        | nearly empty, peak bin 62%)        |
 |      | 150 um wide.                             |          |                                        |                                    |
 +------+------------------------------------------+----------+----------------------------------------+------------------------------------+
-| R14  | The state read (320 bits) and write-back | high     | Only ``state[0..1]`` are written back  | Global route of run r02, no        |
-|      | (320 bits) need 104% of a 150 um south   |          | (128 bits), the phase and request      | overflow. After the clock tree     |
-|      | channel under ``state[4]``.              |          | logic stand beside them, the channel   | (run r04) the middle channel and   |
-|      |                                          |          |                                        | the nets around macro pairs        |
-|      |                                          |          |                                        | overflow by 2,333. Open.           |
-|      |                                          |          | is 293.8 um, and a vertical channel of |                                    |
-|      |                                          |          | 416.0 um carries about 250 bits north. |                                    |
+| R14  | The state read (320 bits) and write-back | high     | Only ``state[0..1]`` are written back  | Global route of r02, no overflow.  |
+|      | (320 bits) need 104% of a 150 um south   |          | (128 bits), the phase and request      | After the clock tree of r04 it     |
+|      | channel under ``state[4]``.              |          | logic stand beside them, the channel   | overflowed by 2,333 (T4); with the |
+|      |                                          |          | is 293.8 um, and a vertical channel of | placement regions and column gap,  |
+|      |                                          |          | 416.0 um carries about 250 bits north. | r06 and r09 route with no          |
+|      |                                          |          |                                        | overflow.                          |
 +------+------------------------------------------+----------+----------------------------------------+------------------------------------+
 | R15  | Macro input hold of 1.0 ns at the slow   | medium   | Every macro input is launched from a   | Falling-edge input registers in    |
-|      | corner against 0.38 ns of                |          | falling-edge register next to its pin. | every wrapper. Hold after the      |
-|      | clock-to-output needs delay cells on     |          |                                        | clock tree met in func and bist    |
-|      |                                          |          |                                        | at slow and fast (run r04). Hold   |
-|      |                                          |          |                                        | sign-off planned.                  |
-|      | about 2,100 pins.                        |          |                                        |                                    |
+|      | corner against 0.38 ns of                |          | falling-edge register next to its pin. | every wrapper. Sign-off of r09     |
+|      | clock-to-output needs delay cells on     |          |                                        | misses hold by -0.008 ns in func   |
+|      | about 2,100 pins.                        |          |                                        | and -0.107 ns in shift; the worst  |
+|      |                                          |          |                                        | paths reported start at input      |
+|      |                                          |          |                                        | ports (m_axi_rvalid, AXI4-Lite     |
+|      |                                          |          |                                        | inputs in shift), none at a macro  |
+|      |                                          |          |                                        | pin.                               |
 +------+------------------------------------------+----------+----------------------------------------+------------------------------------+
-| R16  | A resistive-sheet solve of the planned   | medium   | A Metal5 band 30 um wide for each rail | Planned (signoff ir, and the       |
-|      | grid gave 19 to 24 mV against a budget   |          | along the north and south edges joins  | project's drop and current-density |
-|      | of 24 mV, dominated by spreading from    |          | that rail's TopMetal1 straps (about 15 | script for both load cases)        |
-|      | five point taps.                         |          | mV).                                   |                                    |
+| R16  | A resistive-sheet solve of the planned   | medium   | A Metal5 band 30 um wide for each rail | signoff ir of r09 passes at the    |
+|      | grid gave 19 to 24 mV against a budget   |          | along the north and south edges joins  | workload. make check-load-case-ir  |
+|      | of 24 mV, dominated by spreading from    |          | that rail's TopMetal1 straps (about 15 | of r09: BIST 1.46%, workload 2.19% |
+|      | five point taps.                         |          | mV).                                   | on VSS at 1.25 times, over the     |
+|      |                                          |          |                                        | limit (T7).                        |
 +------+------------------------------------------+----------+----------------------------------------+------------------------------------+
 | S1   | All 512 channels are keyed on with run   | high     | One request per slot. Pending is set   | Bench ``test=workload`` (second    |
 |      | clear, then run is set. The slots queue  |          | and the fetch address advances only    | half) and ``test=channels``,       |
@@ -123,16 +126,16 @@ of the Voice array specification, section 8.4.
 +------+------------------------------------------+----------+----------------------------------------+------------------------------------+
 | S2   | An asynchronously asserted reset reaches | high     | Reset assertion and release are both   | Three-flop synchronizers without   |
 |      | a macro's address and write-enable       |          | synchronous in each domain, through    | asynchronous clear in the RTL,     |
-|      | registers at different times and         |          | three flops without asynchronous       | bench ``test=reset_both``.         |
-|      | corrupts a word. ``ctrl_rst_n`` clears   |          | clear. Only synchronized reset state   | Crossing sign-off planned.         |
-|      | run and the host request while the core  |          | crosses between the domains.           |                                    |
+|      | registers at different times and         |          | three flops without asynchronous       | bench test=reset_both. Crossings   |
+|      | corrupts a word. ``ctrl_rst_n`` clears   |          | clear. Only synchronized reset state   | sign-off passes (partial run on    |
+|      | run and the host request while the core  |          | crosses between the domains.           | r09).                              |
 |      | samples them.                            |          |                                        |                                    |
 +------+------------------------------------------+----------+----------------------------------------+------------------------------------+
 | S3   | Sign-off assumed ideal coincident edges  | medium   | Integration limits of 100 ps pin skew  | Constraints (100 ps, 45% to 55%).  |
-|      | at two separate clock pins with 50 ps of |          | and 45% to 55% duty cycle, applied as  | Sign-off timing in every mode      |
-|      | hold uncertainty, and an unspecified     |          | extra uncertainty on cross-clock and   | planned.                           |
-|      | duty cycle shortens the half-cycle paths |          | half-cycle paths in every mode.        |                                    |
-|      | into the macros.                         |          |                                        |                                    |
+|      | at two separate clock pins with 50 ps of |          | and 45% to 55% duty cycle, applied as  | Sign-off timing of r09 in every    |
+|      | hold uncertainty, and an unspecified     |          | extra uncertainty on cross-clock and   | mode at slow, typical and fast;    |
+|      | duty cycle shortens the half-cycle paths |          | half-cycle paths in every mode.        | the setup and hold misses are      |
+|      | into the macros.                         |          |                                        | listed in signoff/pending.         |
 +------+------------------------------------------+----------+----------------------------------------+------------------------------------+
 | S4   | After a core reset the directory is      | high     | A core reset sets the error bit of     | Bench ``test=reset_alone`` and     |
 |      | empty but the fetch addresses have       |          | every channel, so every voice is muted | ``test=bist``                      |
@@ -173,17 +176,23 @@ of the Voice array specification, section 8.4.
 |      | their read data, and the bank read       |          | no later than the earliest read        | flow constraints.                  |
 |      | failed setup by 0.453 ns (run r06).      |          | register.                              |                                    |
 +------+------------------------------------------+----------+----------------------------------------+------------------------------------+
-| T6   | A clock gate placed beside its enable    | high     | Each gate moves to the middle of its   | Run r08 (beat registers clocked at |
-|      | logic drove a millimetre of wire to its  |          | registers before the tree, and beside  | 3.9 ns after the gate move); clock |
-|      | subtree: 1.8 ns of slew and the beat     |          | its only buffer after it. Leaf nets    | slew sign-off in run r08.          |
-|      | registers clocked 3.8 ns late, -2.0 ns   |          | over 0.2 ns of slew at the slow corner |                                    |
-|      | of setup on global-route estimates (run  |          | get a stronger driver or are split.    |                                    |
+| T6   | A clock gate placed beside its enable    | high     | Each gate moves to the middle of its   | Run r08: beat registers clocked at |
+|      | logic drove a millimetre of wire to its  |          | registers before the tree, and beside  | 3.9 ns. Sign-off of r09 still      |
+|      | subtree: 1.8 ns of slew and the beat     |          | its only buffer after it. Leaf nets    | finds 21 clock pins over 150 ps at |
+|      | registers clocked 3.8 ns late, -2.0 ns   |          | over 0.2 ns of slew at the slow corner | typical and port registers 0.804   |
+|      | of setup on global-route estimates (run  |          | get a stronger driver or are split.    | ns from the mean; open.            |
 |      | r07).                                    |          |                                        |                                    |
 +------+------------------------------------------+----------+----------------------------------------+------------------------------------+
-| T7   | Static drop at 1.25 times each load case | high     | Open. Straps of 4 um every 40 um were  | ``make check-load-case-ir`` fails  |
-|      | reaches 2.1 to 2.3% per rail, and the    |          | tried and were worse (run r06).        | on every run so far; listed in     |
-|      | Metal1 rails carry up to 144% of the DC  |          |                                        | signoff/pending.                   |
-|      | current-density limit between the        |          |                                        |                                    |
-|      | TopMetal1 straps (clock-tree database of |          |                                        |                                    |
-|      | run r04).                                |          |                                        |                                    |
+| T7   | Static drop at 1.25 times each load case | high     | TopMetal1 straps 30 um wide over six-  | ``make check-load-case-ir`` on     |
+|      | reached 2.1 to 2.3% per rail, and the    |          | cut rail stacks (run r09). Straps of 4 | r09: BIST 1.45% and 1.46%,         |
+|      | Metal1 rails carried up to 144% of the   |          | um every 40 um were worse (run r06).   | workload 1.72% and 2.19%, Metal1   |
+|      | DC current-density limit (clock-tree     |          |                                        | up to 107.6%; open.                |
+|      | database of run r04).                    |          |                                        |                                    |
++------+------------------------------------------+----------+----------------------------------------+------------------------------------+
+| T8   | The bench checked the mix and BIST       | medium   | The output checks start at the edge    | ``signoff --only gatesim`` on r09: |
+|      | outputs from the first edge. Sign-off's  |          | after the power-on reset asserts, two  | 20 of 20 netlist runs pass; the    |
+|      | netlist runs start every register at one |          | edges after rst_n is first sampled low | RTL bench still passes.            |
+|      | or at random values, so 19 of 20 failed  |          | (specification, section 2.2).          |                                    |
+|      | before the power-on reset had reached    |          |                                        |                                    |
+|      | the registers (run r09).                 |          |                                        |                                    |
 +------+------------------------------------------+----------+----------------------------------------+------------------------------------+

@@ -1185,6 +1185,30 @@ Metal5 and 1.4 mA per TopVia1, a 30 um TopMetal1 strap may carry 315 mA and a
 30 um Metal5 band 42 mA, against about 40 mA at a tap. The TopVia1 arrays under
 each strap must carry its share of about 7 mA at no more than 0.98 mA a via.
 
+10.3 Measured load cases
+------------------------
+
+The load cases were measured on the final database of run r09 by ``make
+check-load-case-ir``. Register activity comes from the RTL bench (the
+workload window of ``test=workload`` and the whole March C- of ``test=bist``),
+macro power from the accesses counted in those runs, and the rest from
+OpenSTA at the typical corner with extracted parasitics. The grid is solved
+from the five taps a rail only. The results at 1.25 times each case's power
+are listed below.
+
+==========  ==========  ==========  ==========  =========================
+Case        Power       Drop VDD    Drop VSS    Worst current density
+==========  ==========  ==========  ==========  =========================
+workload    147.2 mW    1.72%       2.19%       107.6% (Metal1 rail)
+BIST        242.7 mW    1.45%       1.46%       77.2% (Metal1 rail)
+==========  ==========  ==========  ==========  =========================
+
+BIST is the heavier case, but the workload's power stands in the east column
+and the middle of the south channel, so it drops further. The workload's VSS
+rail misses the 2% limit and the Metal1 rails miss the 70% current-density
+limit, in both cases beside the densest logic. The straps, bands and vias
+stay under 47% of their limits (the Metal5 edge band in BIST is the highest).
+
 11 Test
 =======
 

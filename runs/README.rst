@@ -4,8 +4,10 @@ Voice array implementation runs
 
 The runs that decided something are listed below, newest last. Timing is at
 the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns setup uncertainty,
-with ideal clocks before the clock tree. Each run has a record beside this
-file.
+with ideal clocks before the clock tree. From r09 on it is sign-off's, with
+extracted parasitics, and rows marked "flow constraints" come from the flow's
+own report after the clock tree. Each run has a record beside this file, and
+the sign-off record of r09 is ``signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -70,6 +72,42 @@ file.
      - -0.453
      - -12.990
      - +0.034
+     - 0
+     - not run
+     - 3,157.4 x 1,976.9
+   * - r07_macro_clock
+     - 30ded86
+     - global route; detailed route as a trial
+     - -0.221 (flow constraints)
+     - -1.525
+     - +0.099 (flow constraints)
+     - 0
+     - router 0; not run by the deck
+     - 3,157.4 x 1,976.9
+   * - r08_clock_gates
+     - 30ded86
+     - clock tree; global route stopped
+     - -0.176 (flow constraints)
+     - -1.330
+     - +0.093 (flow constraints)
+     - 0
+     - not run
+     - 3,157.4 x 1,976.9
+   * - r09_routed
+     - 30ded86
+     - GDS, whole sign-off
+     - -1.045
+     - -15.75
+     - -0.107 (shift, fast)
+     - 0
+     - 0 (drc passes)
+     - 3,157.4 x 1,976.9
+   * - r10_eco_repair
+     - 30ded86
+     - GDS, sign-off timing
+     - -2.316
+     - -226.0
+     - -0.157 (shift, fast)
      - 0
      - not run
      - 3,157.4 x 1,976.9

@@ -40,10 +40,14 @@ The stages ran as listed below, at eight threads.
 3 Sign-off
 ==========
 
-``signoff run signoff/voice_array.toml --record`` passed lock, design, size,
-bench, coverage, mutants, equiv, rtl, placement, macros, grid, routing,
-antenna, parasitics, corners, power, ir, lvs, sdc, constrained and
-exceptions. Its misses are listed below (extracted parasitics, 5% OCV).
+``signoff run signoff/voice_array.toml --record`` took 65 minutes, most of
+it in the DRC deck, and wrote ``runs/signoff.csv``. It passed lock, design,
+size, bench, coverage, mutants, goals, equiv, rtl, placement, macros, grid,
+routing, antenna, parasitics, corners, power (86.8 mW on the gate-level
+workload), ir, drc (density is not checked by the command), lvs, sdc,
+constrained and exceptions; those still listed in the pending file were
+then reported as failures and their rows removed. Its misses are listed
+below (extracted parasitics, 5% OCV).
 
 .. list-table::
    :header-rows: 1
@@ -116,6 +120,5 @@ cells as utilization.
 6 Not checked
 =============
 
-The DRC deck run had not finished when this record was written; see the
-README. The clock report reads its own extraction with the platform's via
+The clock report reads its own extraction with the platform's via
 resistance (2 ohm), not the kit's 20 ohm.

@@ -41,8 +41,8 @@ OCV, unless the row says otherwise.
 | Size | planned 32,000 instances; bar 64,000 | 52,407 cells after synthesis without ABC buffers (size passes); 82,254 cells and 14 macros routed | r09 |
 | Global-route overflow | 0 | 0 | r09 |
 | Routing, antennas | clean | pass (routing, antenna) | `signoff` run of r09 |
-| DRC, LVS | clean | LVS passes; DRC @DRC@ | same run |
-| Static IR drop, workload | 1.6% at 1 x | pass (ir) | same run |
+| DRC, LVS | clean | pass (drc, lvs); the command does not check density | same run |
+| Power and static IR drop, workload | 1.6% at 1 x | 86.8 mW from the gate-level workload; ir passes | same run |
 | Static IR drop, both load cases | 2% at 1.25 x | workload **2.19%** (VSS), BIST 1.46% | `make check-load-case-ir` on r09 |
 | Electromigration | under 70% of DC limit at 1.25 x | **107.6%** on Metal1 rails | same check |
 | Scan, four-state, BIST on the final netlist | chains intact; no unknown control output; BIST passes | 8 chains intact; none unknown in 411 edges; bist_fail 0 on 14 macros | own checks on r09 |
@@ -78,7 +78,13 @@ signal slew and capacitance after routing, the drop of the workload's VSS
 rail at 1.25 times its power and the Metal1 current density. Run r10 tried a
 repair of slew and capacitance on the routed wires; it left 59 and 106 pins
 over but lost 1.3 ns of setup, so the flow keeps the stage of r09.
-The hand-off views (LEF abstract, Liberty) are not built yet.
+The hand-off views (LEF abstract, Liberty) are not built yet, and no
+global-route congestion picture is committed: the GUI's heat map could not be
+saved headless, and a picture of guide counts overstated the demand.
+`make signoff` was not run in one piece from a clean checkout. Run r09 was
+built with the same make stages, partly in a second working tree with its own
+build folder, and the whole sign-off run and the own checks were made on its
+final database (`runs/r09_routed.rst`).
 
 ## Known weaknesses
 
@@ -95,6 +101,10 @@ These were found by the runs or by reading, and are not yet answered.
   capacitance, where sign-off uses the kit's 20 ohm and corner capacitance;
   the ECO stage therefore saw -0.284 ns where sign-off found -1.045 ns.
   Run r10 records the corrected extraction.
+- The load-case check takes register activity from the RTL bench and lets
+  OpenSTA propagate it, which gives 147.2 mW for the workload, against 86.8 mW
+  that sign-off measures on the gate-level workload. Its drop and current
+  figures for the workload are pessimistic by up to that ratio.
 - The load-case check joins each cell pin to several rail nodes, which
   overstates Metal1 current by 1.2 to 1.5 times against a model with one
   link per cell, and understates the drop by about 2 mV.
