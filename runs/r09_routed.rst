@@ -73,7 +73,11 @@ below (extracted parasitics, 5% OCV).
 
 The structure and crossing items are configuration: the constant AXI
 fields and ignored AXI4-Lite bits are now listed with their reason, and the
-shift entry is gone. Both checks then passed in a partial run.
+shift entry is gone. With that configuration, the bench of section 4 and
+the pending list of commit b383c64, a second run of every check but drc and
+lvs on the same database ended as follows::
+
+    SIGNOFF PARTIAL voice_array (not signed off): 25 passed; open: slack, clocks, electrical; not run: frozen, drc, lvs, rebuilt, levels, faults
 
 4 Netlist simulation
 ====================

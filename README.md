@@ -13,8 +13,11 @@ macros, full scan and memory BIST.
 ![Voice array as routed, run r09: cache macros in two pair rows, state and coefficient macros in the south row, the refill logic in the west strip and the decoder, directory and mix accumulators in the east column](runs/layout.png)
 
 The block is **not signed off**. The flow runs from RTL to a routed GDS, and
-the whole `signoff` run and every own check have been made on it; the misses
-are listed below and in `signoff/pending`. The RTL is frozen (below).
+the whole `signoff` run and every own check have been made on it. With the
+configuration and bench of this commit, sign-off of run r09 ends OPEN: 25
+checks pass, drc and lvs passed in the whole run on the same GDS, and slack,
+clocks and electrical are open with the figures below and in
+`signoff/pending`. The RTL is frozen (below).
 
 ## Targets and results
 
