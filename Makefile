@@ -83,7 +83,7 @@ ROUTE_THREADS   := 8
 ROUTE_LIB       := $(FLOW_LIB) flow/route_settings.tcl
 OPENROAD_ROUTE  := openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 
-.PHONY: cts global-route route eco gds final-timing cts-timing final-image
+.PHONY: cts global-route route eco gds final-timing cts-timing final-image congestion-image
 
 $(BUILD)/cts.inputs: $(BUILD)/4_place.odb flow/cts.tcl $(ROUTE_LIB) $(SDC_FLOW) FORCE
 	$(call stamp)
@@ -137,6 +137,13 @@ $(BUILD)/reports/5_cts_%.rpt: $(BUILD)/5_cts.odb flow/report_stage.tcl $(SDC_ALL
 final-timing: $(call stage_reports,6_final)
 $(BUILD)/reports/6_final_%.rpt: $(BUILD)/6_final.odb flow/report_stage.tcl $(SDC_ALL)
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) STAGE_DB=$< $(OPENROAD) -log $(BUILD)/6_final_$*.log flow/report_stage.tcl
+
+# The heat map is filled only by a global route run in the GUI's session
+congestion-image: $(BUILD)/reports/congestion.png
+$(BUILD)/reports/congestion.png: $(BUILD)/5_global_route.odb flow/congestion.tcl flow/heatmap_image.py
+	STAGE_DB=$< HEATMAP=$(BUILD)/reports/congestion.csv QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_init -threads $(ROUTE_THREADS) -log $(BUILD)/congestion.log flow/congestion.tcl
+	python3 flow/heatmap_image.py $(BUILD)/reports/congestion.csv $@
 
 final-image: $(BUILD)/reports/final.png
 $(BUILD)/reports/final.png: $(BUILD)/6_final.odb flow/image.tcl flow/image.py

@@ -17,7 +17,11 @@ netlist simulations (section 4).
 2 Layout
 ========
 
-The stages ran as listed below, at eight threads.
+The routed layout is ``layout.png`` in this folder, and the global-route
+heat map of the global-route database is ``congestion.png`` (``make
+congestion-image``, worst layer of each gcell from blue, empty, to red,
+full; no gcell is over 100%). The stages ran as listed below, at eight
+threads.
 
 .. list-table::
    :header-rows: 1

@@ -42,7 +42,7 @@ OCV, unless the row says otherwise.
 | Utilization | 52% at start | 51.9% after floorplan, 54.0% placed, 56.6% routed | r09, floorplan check, clock-tree report |
 | Outline | 1.6:1 | core 3,157.44 x 1,976.94 um (frozen) | r09 |
 | Size | planned 32,000 instances; bar 64,000 | 52,407 cells after synthesis without ABC buffers (size passes); 82,254 cells and 14 macros routed | r09 |
-| Global-route overflow | 0 | 0 | r09 |
+| Global-route overflow | 0 | 0; the heat map is `runs/congestion.png` | r09 |
 | Routing, antennas | clean | pass (routing, antenna) | `signoff` run of r09 |
 | DRC, LVS | clean | pass (drc, lvs); the command does not check density | same run |
 | Power and static IR drop, workload | 1.6% at 1 x | 86.8 mW from the gate-level workload; ir passes | same run |
@@ -81,9 +81,7 @@ signal slew and capacitance after routing, the drop of the workload's VSS
 rail at 1.25 times its power and the Metal1 current density. Run r10 tried a
 repair of slew and capacitance on the routed wires; it left 59 and 106 pins
 over but lost 1.3 ns of setup, so the flow keeps the stage of r09.
-The hand-off views (LEF abstract, Liberty) are not built yet, and no
-global-route congestion picture is committed: the GUI's heat map could not be
-saved headless, and a picture of guide counts overstated the demand.
+The hand-off views (LEF abstract, Liberty) are not built yet.
 `make signoff` was not run in one piece from a clean checkout. Run r09 was
 built with the same make stages, partly in a second working tree with its own
 build folder, and the whole sign-off run and the own checks were made on its
@@ -132,7 +130,7 @@ These were found by the runs or by reading, and are not yet answered.
 | `make synth`, `floorplan`, `pdn`, `global-place`, `place` | one flow stage each, into `build/flow/`; a stage reruns only when its inputs' content changes |
 | `make cts`, `global-route`, `route`, `eco`, `gds` | clock trees, global route with hold repair, detailed route with antennas and fill, timing repair on the extracted routed database, and the final database, netlist, DEF and GDS |
 | `make signoff` | rebuilds every stage as needed, then the whole `signoff` run and every own check on the final database |
-| `make timing`, `density`, `image`, `cts-timing`, `final-timing`, `final-image` | reports and pictures by stage |
+| `make timing`, `density`, `image`, `cts-timing`, `final-timing`, `final-image`, `congestion-image` | reports and pictures by stage; the congestion picture is the GUI's routing heat map of the global-route database, from blue (empty) to red (full) |
 | `make check-scan`, `check-four-state`, `check-bist-netlist`, `check-load-case-ir`, `report-clock-tree`, `check-topmetal2` | the own checks (each has a `test-` target that shows it failing on a bad input) |
 | `make model` | the Murphi models (needs the Debian package `rumur`; outside CI) |
 
