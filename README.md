@@ -130,7 +130,7 @@ These were found by the runs or by reading, and are not yet answered.
 | `make synth`, `floorplan`, `pdn`, `global-place`, `place` | one flow stage each, into `build/flow/`; a stage reruns only when its inputs' content changes |
 | `make cts`, `global-route`, `route`, `eco`, `gds` | clock trees, global route with hold repair, detailed route with antennas and fill, timing repair on the extracted routed database, and the final database, netlist, DEF and GDS |
 | `make signoff` | rebuilds every stage as needed, then the whole `signoff` run and every own check on the final database |
-| `make timing`, `density`, `image`, `cts-timing`, `final-timing`, `final-image`, `congestion-image` | reports and pictures by stage; the congestion picture is the GUI's routing heat map of the global-route database, from blue (empty) to red (full) |
+| `make timing`, `density`, `image`, `cts-timing`, `final-timing`, `final-image`, `congestion-image` | reports and pictures by stage; the congestion picture is the GUI's routing heat map of the global-route database, from blue (empty) to red (full), where the macros read full because they block Metal1 to Metal4 |
 | `make check-scan`, `check-four-state`, `check-bist-netlist`, `check-load-case-ir`, `report-clock-tree`, `check-topmetal2` | the own checks (each has a `test-` target that shows it failing on a bad input) |
 | `make model` | the Murphi models (needs the Debian package `rumur`; outside CI) |
 
