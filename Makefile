@@ -8,7 +8,7 @@ LANES       ?= 4
 THREADS     := 6
 
 RTL         := $(sort $(wildcard rtl/*.v))
-FLOW_LIB    := flow/settings.tcl flow/setup.tcl
+FLOW_LIB    := flow/settings.tcl flow/setup.tcl flow/rc.tcl
 SDC_FLOW    := constraints/flow.sdc constraints/voice_array.sdc
 SDC_ALL     := $(SDC_FLOW) constraints/func.sdc constraints/bist.sdc constraints/shift.sdc
 

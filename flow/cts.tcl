@@ -223,6 +223,96 @@ estimate_parasitics -placement
 puts "macro clock pins moved up their branch: $moved_pins"
 
 # ------------------------------------------------------------------------------
+# Port registers
+# ------------------------------------------------------------------------------
+
+# Port budgets count from the mean clock arrival of the registers on port
+# paths, and sign-off holds each of them within 0.5 ns of that mean. The
+# tree clocked eight beat_data registers 0.80 ns after it in run r09. Each
+# register later than the mean by more than the target moves its clock pin
+# up its branch, as the macros' do, and no further than the target below
+# the mean. Test, reset and clock ports are held constant in the functional
+# mode and are left out.
+proc port_registers {} {
+    set ports {}
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        if {![regexp {^(m_axi_|s_axil_|mix_|frame_strobe|bist_start|bist_done|bist_fail)} $name]} continue
+        lappend ports $port
+    }
+    set inputs  [list]
+    set outputs [list]
+    foreach port $ports {
+        if {[get_property $port direction] eq "input"} {
+            lappend inputs $port
+        } else {
+            lappend outputs $port
+        }
+    }
+    set pins {}
+    foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        lappend pins [get_property $path endpoint]
+    }
+    foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 \
+                      -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+        lappend pins [get_property $path startpoint]
+    }
+    set registers [dict create]
+    foreach pin $pins {
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {$inst eq "NULL" || ![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL"} continue
+        dict set registers "[$inst getName]/CLK" $clock
+    }
+    return $registers
+}
+
+set port_clock_pins [dict create]
+dict for {name term} [port_registers] {
+    set net [$term getNet]
+    if {$net eq "NULL"} continue
+    if {[catch {slow_arrival $name} arrival]} continue
+    dict set port_clock_pins $name [list $term $arrival]
+}
+set arrivals {}
+dict for {name entry} $port_clock_pins {
+    lappend arrivals [lindex $entry 1]
+}
+if {[llength $arrivals] < 100} {
+    error "only [llength $arrivals] port registers on core_clk found"
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set moved_port_pins 0
+dict for {name entry} $port_clock_pins {
+    lassign $entry term before
+    if {$before <= $mean + $port_skew_target} continue
+    set net [$term getNet]
+    set chosen NULL
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+        set input "[[$driver getInst] getName]/A"
+        set arrival [slow_arrival $input]
+        if {$arrival < $mean - $port_skew_target} break
+        if {[load_count $net] >= $clock_cluster_size} continue
+        set chosen $net
+        if {$arrival <= $mean + $port_skew_target} break
+    }
+    if {$chosen ne "NULL"} {
+        $term disconnect
+        $term connect $chosen
+        incr moved_port_pins
+    }
+    puts [format "port register %-48s %.3f ns, mean %.3f ns, moved %s" $name $before $mean [expr {$chosen ne "NULL"}]]
+}
+estimate_parasitics -placement
+puts [format "port registers: %d on core_clk, mean arrival %.3f ns, %d clock pins moved up their branch" \
+    [llength $arrivals] $mean $moved_port_pins]
+
+# ------------------------------------------------------------------------------
 # Clock slew
 # ------------------------------------------------------------------------------
 

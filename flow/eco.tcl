@@ -17,9 +17,10 @@ foreach {layer adjustment} $route_adjustment {
 
 set block [ord::get_db_block]
 
-# Hold is repaired to the sign-off margin with a little room for the
-# difference between this extraction and sign-off's.
-set hold_margin_eco 0.03
+# Hold is repaired to the flow's margin, which covers the larger hold
+# uncertainty of scan shift (run r09 kept 0.03 ns here and missed shift
+# hold by 0.107 ns at sign-off).
+set hold_margin_eco $hold_margin_flow
 
 # ------------------------------------------------------------------------------
 # Extracted parasitics
@@ -28,8 +29,30 @@ set hold_margin_eco 0.03
 # Placement and global-route estimates set the clock latencies up to half a
 # nanosecond apart from the extracted ones, so hold and setup are repaired
 # here on the routed wires.
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(ROUTE_SPEF)
+# Sign-off reads the nominal extraction at 1.12 times its capacitance at the
+# slow corner and 0.88 times at the fast one (the C_UNIT of its SPEF files),
+# and so do the copies read here.
+proc scaled_spef {source scale target} {
+    set in  [open $source]
+    set out [open $target w]
+    set found 0
+    while {[gets $in line] >= 0} {
+        if {!$found && [regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+            set line "*C_UNIT [expr {$value * $scale}] $unit"
+            set found 1
+        }
+        puts $out $line
+    }
+    close $in
+    close $out
+    if {!$found} {
+        error "$source has no C_UNIT line"
+    }
+}
+foreach {corner scale} $extraction_c_scale {
+    set spef $stage_dir/6_route_$corner.spef
+    scaled_spef $::env(ROUTE_SPEF) $scale $spef
+    read_spef -corner $corner $spef
 }
 puts "routed database before repair"
 report_worst_slack -max -digits 3

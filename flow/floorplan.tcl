@@ -11,7 +11,7 @@ read_liberties
 read_verilog $::env(NETLIST)
 link_design $design
 read_constraints $::env(SDC)
-source $platform_dir/setRC.tcl
+read_rc
 
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]

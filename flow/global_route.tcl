@@ -35,11 +35,15 @@ report_tns -min -digits 3
 # Repair on routed parasitics
 # ------------------------------------------------------------------------------
 
-# Setup reads some 0.5 ns worse on global-route estimates than after the
-# tree and after extraction, and its repair here took about half an hour
-# in run r06, so only hold is repaired at this stage.
+# The estimates take the layer parasitics fitted to the kit's extraction
+# (flow/rc.tcl), so that slew, capacitance and setup are repaired here on
+# the routed lengths, where buffers are still cheap to place. Up to run r09
+# the platform's values read Metal5 at less than half its capacitance, and
+# 168 drivers were over the capacitance limit after routing. Slew and
+# capacitance keep a margin for the detours of detailed routing.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+repair_timing -setup -setup_margin $setup_margin_route -verbose
 repair_timing -hold -hold_margin $hold_margin_flow -verbose
 detailed_placement
 

@@ -17,6 +17,10 @@ set clock_delay_step        0.09
 set clock_delay_limit       30
 set clock_gate_cell         {sg13g2_slgcp_1 GCLK}
 
+# Port registers are held within 0.5 ns of their mean clock arrival at
+# sign-off; the tree moves any later than this target (ns).
+set port_skew_target        0.30
+
 # Sign-off holds clock-pin slew to 150 ps at the typical corner, about
 # 0.23 ns at the slow corner on these leaves; the tree is built to 0.2 ns.
 set clock_leaf_slew         0.20
@@ -24,6 +28,15 @@ set clock_leaf_slew         0.20
 # Scan shift adds the 0.10 ns pin skew to the 0.05 ns hold uncertainty that
 # the flow constraints carry, so hold is repaired to 0.12 ns.
 set hold_margin_flow        0.12
+
+# Slew and capacitance margins (percent) and the setup margin (ns) of the
+# repair on global-route parasitics, for the detours of detailed routing.
+set route_slew_margin       10
+set route_cap_margin        10
+set setup_margin_route      0.05
+
+# Capacitance scale of the extraction at each corner, as sign-off takes it
+set extraction_c_scale      {slow 1.12 fast 0.88}
 
 # ------------------------------------------------------------------------------
 # Routing

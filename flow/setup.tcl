@@ -2,7 +2,8 @@
 # setup.tcl  Libraries, constraints and checks shared by the stages
 # ==============================================================================
 
-source [file join [file dirname [info script]] settings.tcl]
+set ::flow_dir [file dirname [file normalize [info script]]]
+source [file join $::flow_dir settings.tcl]
 set_thread_count $threads
 
 if {[info exists ::env(STAGE_DIR)]} {
@@ -20,6 +21,7 @@ proc read_liberties {{corners {}}} {
         set corners [dict keys $corner_libs]
     }
     define_corners {*}$corners
+    set ::loaded_corners $corners
     foreach corner $corners {
         foreach lib [dict get $corner_libs $corner] {
             read_liberty -corner $corner $lib
@@ -31,7 +33,26 @@ proc load_stage {odb {corners {}}} {
     global platform_dir
     read_db $odb
     read_liberties $corners
-    source $platform_dir/setRC.tcl
+    read_rc
+}
+
+# Wire parasitics per layer and corner, fitted to the kit's extraction of a
+# routed run (flow/rc.tcl, written by flow/fit_rc.py), for the corners that
+# are loaded.
+proc read_rc {} {
+    set file [open [file join $::flow_dir rc.tcl]]
+    set lines [split [read $file] \n]
+    close $file
+    set count 0
+    foreach line $lines {
+        if {![regexp {^set_(layer|wire)_rc -corner (\S+) } $line -> kind corner]} continue
+        if {$corner ni $::loaded_corners} continue
+        eval $line
+        incr count
+    }
+    if {$count == 0} {
+        error "flow/rc.tcl sets nothing for the corners $::loaded_corners"
+    }
 }
 
 # ------------------------------------------------------------------------------
