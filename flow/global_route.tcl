@@ -41,16 +41,28 @@ report_tns -min -digits 3
 # the platform's values read Metal5 at less than half its capacitance, and
 # 168 drivers were over the capacitance limit after routing. Slew and
 # capacitance keep a margin for the detours of detailed routing.
-global_route -start_incremental
-repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-repair_timing -setup -setup_margin $setup_margin_route -verbose
-repair_timing -hold -hold_margin $hold_margin_flow -verbose
-detailed_placement
+#
+# The nets of new and moved cells are routed only at the end of a round,
+# and their routes read 0.5 ns worse than the repair's estimate in run r11,
+# so the repair runs again on the new routes, up to a few rounds.
+for {set round 1} {$round <= $route_repair_rounds} {incr round} {
+    global_route -start_incremental
+    repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+    repair_timing -setup -setup_margin $setup_margin_route -verbose
+    repair_timing -hold -hold_margin $hold_margin_flow -verbose
+    detailed_placement
 
-# The hold buffers (1,724 in run r08) can leave a few gcells over capacity,
-# which stopped the incremental route (GRT-0232); the detailed router
-# clears such overflow.
-global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+    # The hold buffers (1,724 in run r08) can leave a few gcells over
+    # capacity, which stopped the incremental route (GRT-0232); the detailed
+    # router clears such overflow.
+    global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+
+    estimate_parasitics -global_routing
+    set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    puts [format "repair round %d on the new routes: setup %.3f ns, hold %.3f ns" $round $setup_slack $hold_slack]
+    if {$setup_slack >= 0 && $hold_slack >= 0} break
+}
 
 # ------------------------------------------------------------------------------
 # Antennas

@@ -34,6 +34,7 @@ set hold_margin_flow        0.12
 set route_slew_margin       10
 set route_cap_margin        10
 set setup_margin_route      0.05
+set route_repair_rounds     3
 
 # Capacitance scale of the extraction at each corner, as sign-off takes it
 set extraction_c_scale      {slow 1.12 fast 0.88}

@@ -1,0 +1,68 @@
+# ==============================================================================
+# views.mk  Hand-off views of the final database
+# ==============================================================================
+
+VIEWS_DIR      ?= $(BUILD)/views
+VIEWS_WORK      = $(VIEWS_DIR)/work
+VIEWS_DB       ?= $(BUILD)/6_final.odb
+VIEW_CORNERS   := slow typ fast
+VIEW_MODES     := func bist shift
+VIEWS_LIB      := $(FLOW_LIB) flow/route_settings.tcl
+VIEWS_ENV       = THREADS=$(THREADS) VIEWS_DIR=$(VIEWS_DIR) FINAL_DB=$(VIEWS_DB)
+
+VIEW_FILES = \
+    $(VIEWS_DIR)/$(DESIGN).lef \
+    $(VIEWS_DIR)/$(DESIGN).v \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef) \
+    $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
+
+.PHONY: views
+
+views: $(VIEW_FILES) $(VIEWS_DIR)/$(DESIGN).gds
+	@ls -l $^
+
+# ------------------------------------------------------------------------------
+# Input stamps
+# ------------------------------------------------------------------------------
+
+# The stamps of each corner and mode are kept, so that an unchanged input
+# reruns nothing.
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/model_$(corner).inputs) \
+            $(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/sdc_$(mode).inputs)
+
+$(VIEWS_WORK)/extract.inputs: $(VIEWS_DB) flow/views_extract.tcl $(VIEWS_LIB) FORCE
+	$(call stamp)
+
+$(VIEWS_WORK)/abstract.inputs: $(VIEWS_DB) flow/views.tcl $(VIEWS_LIB) FORCE
+	$(call stamp)
+
+$(VIEWS_WORK)/model_%.inputs: $(VIEWS_DB) $(VIEWS_DIR)/$(DESIGN)_%.spef flow/views_model.tcl $(FLOW_LIB) $(SDC_ALL) FORCE
+	$(call stamp,CORNER=$*)
+
+$(VIEWS_WORK)/sdc_%.inputs: $(VIEWS_DB) $(VIEWS_DIR)/$(DESIGN)_slow.spef flow/views_sdc.tcl $(FLOW_LIB) $(SDC_ALL) FORCE
+	$(call stamp,MODE=$*)
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+
+# One extraction gives every corner's copy
+$(VIEWS_DIR)/$(DESIGN)_typ.spef $(VIEWS_DIR)/$(DESIGN)_fast.spef: $(VIEWS_DIR)/$(DESIGN)_slow.spef
+$(VIEWS_DIR)/$(DESIGN)_slow.spef: $(VIEWS_WORK)/extract.inputs
+	$(VIEWS_ENV) $(OPENROAD) -log $(VIEWS_WORK)/extract.log flow/views_extract.tcl
+
+$(VIEWS_DIR)/$(DESIGN).v: $(VIEWS_DIR)/$(DESIGN).lef
+$(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_WORK)/abstract.inputs
+	$(VIEWS_ENV) $(OPENROAD) -log $(VIEWS_WORK)/abstract.log flow/views.tcl
+
+# Each corner in a session of its own
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_WORK)/model_%.inputs
+	$(VIEWS_ENV) CORNER=$* $(OPENROAD) -log $(VIEWS_WORK)/model_$*.log flow/views_model.tcl
+
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_WORK)/sdc_%.inputs
+	$(VIEWS_ENV) MODE=$* $(OPENROAD) -log $(VIEWS_WORK)/sdc_$*.log flow/views_sdc.tcl
+
+# The routed GDS goes out as the flow wrote it
+$(VIEWS_DIR)/$(DESIGN).gds: $(BUILD)/6_final.gds
+	@mkdir -p $(@D)
+	cmp -s $< $@ || cp $< $@
