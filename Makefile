@@ -199,6 +199,7 @@ ci: ci-signoff ci-flow
 clean-flow:
 	rm -rf $(BUILD)
 
+include flow/views.mk
 -include model/model.mk
 include $(wildcard tests/*/check.mk)
 
@@ -263,12 +264,13 @@ OWN_CHECKS := \
     "check-floorplan CHECK_DB=$(BUILD)/4_place.odb" \
     "check-scan SCAN_DB=$(FINAL_DB)" \
     "check-four-state RESET_NETLIST=$(BUILD)/6_final.v" \
-    "report-clock-tree SPEF_SLOW=$(FINAL_SPEF) SPEF_FAST=$(FINAL_SPEF)" \
+    "report-clock-tree SPEF_SLOW=$(VIEWS_DIR)/$(DESIGN)_slow.spef SPEF_FAST=$(VIEWS_DIR)/$(DESIGN)_fast.spef" \
     "check-topmetal2" \
     "check-load-case-ir" \
-    "check-bist-netlist"
+    "check-bist-netlist" \
+    "check-views"
 
-signoff-own: $(FINAL_GDS) $(FINAL_SPEF)
+signoff-own: $(FINAL_GDS) $(FINAL_SPEF) views
 	status=0; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) $$check || { echo "own check failed: $$check"; status=1; }; \
