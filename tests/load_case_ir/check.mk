@@ -6,8 +6,14 @@ LOAD_CASE_DB       ?= $(BUILD)/6_final.odb
 LOAD_CASE_SPEF     ?=
 LOAD_CASE_DIR       = $(CHECKS)/load_case_ir
 
+# Activity comes from a simulation of this netlist when it is given, and
+# from the RTL registers with LOAD_CASE_ACTIVITY=rtl or LOAD_CASE_NETLIST=.
+LOAD_CASE_NETLIST  ?= $(BUILD)/6_final.v
+LOAD_CASE_ACTIVITY ?=
+
 # Limits at 1.25 times each load case's power
-LOAD_CASE_ENV       = THREADS=3 POWER_SCALE=1.25 DROP_LIMIT_PCT=2.0 EM_LIMIT_PCT=70
+LOAD_CASE_ENV       = THREADS=3 POWER_SCALE=1.25 DROP_LIMIT_PCT=2.0 EM_LIMIT_PCT=70 \
+                      NETLIST=$(LOAD_CASE_NETLIST) ACTIVITY=$(LOAD_CASE_ACTIVITY)
 
 .PHONY: check-load-case-ir test-check-load-case-ir
 

@@ -9,9 +9,12 @@ work=$2
 spef=${3:-}
 threads=${THREADS:-3}
 scale=${POWER_SCALE:-1.25}
+netlist=${NETLIST:-}
+activity=${ACTIVITY:-$([ -n "$netlist" ] && echo netlist || echo rtl)}
 here=$(dirname "$0")
 scope=activity_top.bench.dut
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+liberty=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 lef=$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 fail() {
@@ -21,26 +24,79 @@ fail() {
 
 [ -f "$database" ] || fail "no database $database"
 [ -z "$spef" ] || [ -f "$spef" ] || fail "no parasitics $spef"
+case $activity in
+    rtl) ;;
+    netlist) [ -s "$netlist" ] || fail "no netlist ${netlist:-given} for gate-level activity" ;;
+    *) fail "unknown activity source $activity" ;;
+esac
 mkdir -p "$work"
 
 # ------------------------------------------------------------------------------
-# Bench with activity capture
+# Benches with activity capture
 # ------------------------------------------------------------------------------
 
-bench_dir=${BENCH_DIR:-$work/bench}
-bench=$bench_dir/bench
-sources="model/voice_array_model.sv tb/voice_array_tb.sv rtl/*.v tests/models/sg13g2_slgcp_1.v \
-    $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-    $here/activity_top.sv"
-stamp=$(cat $sources | sha256sum | cut -c1-16)
-if [ ! -x "$bench" ] || [ "$(cat "$bench_dir/stamp" 2>/dev/null)" != "$stamp" ]; then
+# Each bench is rebuilt only when the content of its sources changes
+build_bench() {
+    bench_dir=$1
+    shift
+    sources="model/voice_array_model.sv tb/voice_array_tb.sv $* tests/models/sg13g2_slgcp_1.v \
+        $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+        $here/activity_top.sv"
+    stamp=$( (cat $sources; echo "$defines") | sha256sum | cut -c1-16)
+    if [ -x "$bench_dir/bench" ] && [ "$(cat "$bench_dir/stamp" 2>/dev/null)" = "$stamp" ]; then
+        return 0
+    fi
     rm -rf "$bench_dir"
     mkdir -p "$bench_dir"
-    verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style --trace-saif \
-        --timescale 1ns/1ps --top-module activity_top -Itb -Imodel --Mdir "$bench_dir" -o bench \
-        $sources > "$work/verilator.log" 2>&1 || { tail -20 "$work/verilator.log"; fail "bench does not build"; }
+    started=$(date +%s)
+
+    # Verilator leaves signals and instances whose names start with an
+    # underscore out of the SAIF unless told otherwise, and most of the
+    # netlist's are named so.
+    verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style --trace-saif --trace-underscore \
+        --timescale 1ns/1ps $defines --top-module activity_top -Itb -Imodel --Mdir "$bench_dir" -o bench \
+        $sources > "$bench_dir/verilator.log" 2>&1 || { tail -20 "$bench_dir/verilator.log"; return 1; }
     echo "$stamp" > "$bench_dir/stamp"
+    echo "bench $(basename "$bench_dir") built in $(( $(date +%s) - started )) s"
+}
+
+bench_root=${BENCH_DIR:-$work/bench}
+defines=
+build_bench "$bench_root/rtl" "rtl/*.v" || fail "RTL bench does not build"
+
+# The netlist runs on cell models that yosys writes from the Liberty. The
+# clock gate has no function there and takes its own model, and the SRAM
+# takes its behavioural model without timing checks.
+if [ $activity = netlist ]; then
+    mkdir -p "$bench_root"
+    yosys -q -p "read_liberty -ignore_miss_func $liberty; write_verilog -noattr $bench_root/cells.v" \
+        || fail "no cell models from $liberty"
+    defines=+define+FUNCTIONAL
+    build_bench "$bench_root/netlist" "$netlist" "$bench_root/cells.v" || fail "netlist bench does not build"
 fi
+
+# Plain run that must pass, then the run that writes the SAIF. The plain run
+# sets the window of the workload.
+run_bench() {
+    bench=$1
+    prefix=$2
+    "$bench" +test=$load_case +period_ns=8.51 > "$case_dir/${prefix}bench.log" 2>&1
+    grep -q '^BENCH PASS' "$case_dir/${prefix}bench.log" && ! grep -q 'BENCH FAIL' "$case_dir/${prefix}bench.log" \
+        || return 1
+    if [ $load_case = workload ]; then
+        from=$(sed -n 's/^FIGURE workload_start_ns \([0-9.]*\)$/\1/p' "$case_dir/${prefix}bench.log")
+        to=$(sed -n 's/^FIGURE workload_end_ns \([0-9.]*\)$/\1/p' "$case_dir/${prefix}bench.log")
+        [ -n "$from" ] && [ -n "$to" ] || return 1
+        window="+activity_from_ns=$from +activity_to_ns=$to"
+    else
+        window=+activity_bist
+    fi
+    "$bench" +test=$load_case +period_ns=8.51 $window +activity_file="$case_dir/${prefix}activity.saif" \
+        > "$case_dir/${prefix}activity.log" 2>&1 || return 1
+    from=$(sed -n 's/^ACTIVITY from_ns \([0-9.]*\)$/\1/p' "$case_dir/${prefix}activity.log")
+    to=$(sed -n 's/^ACTIVITY to_ns \([0-9.]*\)$/\1/p' "$case_dir/${prefix}activity.log")
+    [ -n "$from" ] && [ -n "$to" ] && [ -s "$case_dir/${prefix}activity.saif" ]
+}
 
 # ------------------------------------------------------------------------------
 # Load cases
@@ -51,38 +107,46 @@ for load_case in workload bist; do
     rm -rf "$case_dir"
     mkdir -p "$case_dir"
 
-    # The plain run must pass, and sets the window of the workload
-    "$bench" +test=$load_case +period_ns=8.51 > "$case_dir/bench.log" 2>&1
-    grep -q '^BENCH PASS' "$case_dir/bench.log" && ! grep -q 'BENCH FAIL' "$case_dir/bench.log" \
-        || fail "bench run test=$load_case does not pass"
-    if [ $load_case = workload ]; then
-        from=$(sed -n 's/^FIGURE workload_start_ns \([0-9.]*\)$/\1/p' "$case_dir/bench.log")
-        to=$(sed -n 's/^FIGURE workload_end_ns \([0-9.]*\)$/\1/p' "$case_dir/bench.log")
-        [ -n "$from" ] && [ -n "$to" ] || fail "workload run prints no window"
-        window="+activity_from_ns=$from +activity_to_ns=$to"
-    else
-        window=+activity_bist
+    run_bench "$bench_root/rtl/bench" "" || fail "RTL bench run test=$load_case does not pass or gives no window"
+    rtl_from=$from
+    rtl_to=$to
+    echo "activity window of $load_case, RTL: $rtl_from to $rtl_to ns"
+    netlist_saif=
+    simulation_log=$case_dir/activity.log
+    if [ $activity = netlist ]; then
+        started=$(date +%s)
+        run_bench "$bench_root/netlist/bench" netlist_ \
+            || fail "netlist bench run test=$load_case does not pass or gives no window"
+        echo "activity window of $load_case, netlist: $from to $to ns ($(( $(date +%s) - started )) s of simulation)"
+        python3 "$here/saif_window.py" "$case_dir/netlist_activity.saif" "$from" "$to" "$scope" \
+            "$case_dir/netlist_window.saif" || fail "netlist SAIF of $load_case unread"
+        rm -f "$case_dir/netlist_activity.saif"
+        netlist_saif=$case_dir/netlist_window.saif
+        simulation_log=$case_dir/netlist_activity.log
     fi
-    "$bench" +test=$load_case +period_ns=8.51 $window +activity_file="$case_dir/activity.saif" \
-        > "$case_dir/activity.log" 2>&1 || fail "activity run test=$load_case failed"
-    from=$(sed -n 's/^ACTIVITY from_ns \([0-9.]*\)$/\1/p' "$case_dir/activity.log")
-    to=$(sed -n 's/^ACTIVITY to_ns \([0-9.]*\)$/\1/p' "$case_dir/activity.log")
-    [ -n "$from" ] && [ -n "$to" ] && [ -s "$case_dir/activity.saif" ] || fail "activity run test=$load_case gives no window"
 
     LOAD_CASE=$load_case OUT_DIR=$case_dir POWER_SCALE=$scale THREADS=$threads CHECK_DB=$database \
-        SPEF=$spef SAIF=$case_dir/activity.saif SIMULATION_LOG=$case_dir/activity.log \
-        FROM_NS=$from TO_NS=$to SAIF_SCOPE=$scope \
+        SPEF=$spef SAIF=$case_dir/activity.saif RTL_LOG=$case_dir/activity.log RTL_FROM_NS=$rtl_from \
+        RTL_TO_NS=$rtl_to NETLIST_SAIF=$netlist_saif SIMULATION_LOG=$simulation_log FROM_NS=$from TO_NS=$to \
+        SAIF_SCOPE=$scope \
         openroad -no_init -no_splash -exit -threads "$threads" "$here/load_case_ir.tcl" \
         > "$case_dir/openroad.log" 2>&1 || { tail -20 "$case_dir/openroad.log"; fail "grid analysis of $load_case failed"; }
-    grep -E '^(activity|macro access|power of)' "$case_dir/openroad.log"
+    grep -E '^(activity|macro|power of)' "$case_dir/openroad.log"
 
     total_mw=$(sed -n 's/^total_mw \([0-9.eE+-]*\)$/\1/p' "$case_dir/power.txt")
     [ -n "$total_mw" ] || fail "no power figure for $load_case"
     power_w=$(python3 -c "print($total_mw * $scale * 1e-3)")
+    # Solver's own pin model for comparison, then one link per cell
     for net in VDD VSS; do
         python3 "$here/grid_report.py" "$lef" $net "$case_dir/psm_$net.log" "$case_dir/em_$net.csv" \
             "$case_dir/grid_$net.sp" "$case_dir/voltage_$net.csv" "$case_dir/shapes_$net.txt" \
+            "$power_w" "$case_dir/rail_${net}_all_links.txt" > /dev/null || fail "results of $load_case on $net unread"
+        python3 "$here/one_link_grid.py" $net "$case_dir/grid_$net.sp" "$case_dir/voltage_$net.csv" \
+            "$case_dir/psm_$net.log" "$case_dir" one_link_$net || fail "grid of $load_case on $net not solved"
+        python3 "$here/grid_report.py" "$lef" $net "$case_dir/one_link_${net}_psm.log" "$case_dir/one_link_${net}_em.csv" \
+            "$case_dir/one_link_$net.sp" "$case_dir/one_link_${net}_voltage.csv" "$case_dir/shapes_$net.txt" \
             "$power_w" "$case_dir/rail_$net.txt" > /dev/null || fail "results of $load_case on $net unread"
+        rm -f "$case_dir/one_link_$net.raw"
     done
 done
 

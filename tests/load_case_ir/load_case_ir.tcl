@@ -62,14 +62,69 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 }
 
 # ------------------------------------------------------------------------------
-# Activity from the bench
+# Macro accesses
+# ------------------------------------------------------------------------------
+
+# STA takes the enables of a macro's clock-pin energy table as independent,
+# which they are not (a read raises the enable and the read strobe
+# together). The enables are therefore held in the idle state, whose entry
+# is zero, and each macro's access energy is charged from the counted
+# accesses instead.
+set block [ord::get_db_block]
+set sram_liberty $sram_dir/lib/${sram_master}_typ_1p20V_25C.lib
+
+proc macro_access {log from to out args} {
+    global here sram_liberty
+    puts [exec python3 $here/macro_power.py $sram_liberty $log $from $to $::env(SAIF_SCOPE) $out {*}$args]
+    set access_mw [dict create]
+    set macros [open $out]
+    foreach line [split [read $macros] \n] {
+        if {[llength $line] == 2} {
+            dict set access_mw [lindex $line 0] [lindex $line 1]
+        }
+    }
+    close $macros
+    return $access_mw
+}
+
+proc hold_macro_enables {access_mw} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set plain [string map {\\ {}} [$inst getName]]
+        if {![dict exists $access_mw $plain]} {
+            error "macro $plain has no counted accesses"
+        }
+        set name [$inst getName]
+        foreach {pin duty} {A_MEN 1 A_WEN 0 A_REN 0 A_BIST_MEN 1 A_BIST_WEN 0 A_BIST_REN 0} {
+            set_power_activity -pins [get_pins $name/$pin] -density 0 -duty $duty
+        }
+        incr count
+    }
+    if {$count != [dict size $access_mw]} {
+        error "$count macros in the database, [dict size $access_mw] counted in simulation"
+    }
+}
+
+proc sum_of {values} {
+    set total 0.0
+    foreach value $values {
+        set total [expr {$total + $value}]
+    }
+    return $total
+}
+
+set corner [sta::cmd_scene]
+
+# ------------------------------------------------------------------------------
+# Activity of the RTL registers
 # ------------------------------------------------------------------------------
 
 # Flops keep their RTL register's name up to the cell suffix that synthesis
-# appends, so each flop output takes that register bit's toggles.
+# appends, so each flop output takes that register bit's toggles and OpenSTA
+# propagates them through the logic.
 set pins_file $out_dir/activity_pins.txt
 set pins [open $pins_file w]
-set block [ord::get_db_block]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name   [$inst getName]
@@ -99,53 +154,113 @@ foreach port [get_ports -filter "direction == input"] {
 close $pins
 
 set activity_file $out_dir/activity.tcl
-puts [exec python3 $here/map_activity.py $::env(SAIF) $::env(FROM_NS) $::env(TO_NS) \
+puts [exec python3 $here/map_activity.py $::env(SAIF) $::env(RTL_FROM_NS) $::env(RTL_TO_NS) \
     $::env(SAIF_SCOPE) $pins_file $activity_file]
 source $activity_file
+
+set rtl_access_mw [macro_access $::env(RTL_LOG) $::env(RTL_FROM_NS) $::env(RTL_TO_NS) $out_dir/macro_power_rtl.txt]
+hold_macro_enables $rtl_access_mw
+set rtl_sta_mw [expr {[lindex [sta::design_power $corner] 3] * 1e3}]
+set rtl_macro_mw [sum_of [dict values $rtl_access_mw]]
+set rtl_total_mw [expr {$rtl_sta_mw + $rtl_macro_mw}]
+puts "power of $load_case from RTL registers: STA [format %.3f $rtl_sta_mw] mW, macro accesses [format %.3f $rtl_macro_mw] mW, total [format %.3f $rtl_total_mw] mW"
+
+# ------------------------------------------------------------------------------
+# Activity of the netlist
+# ------------------------------------------------------------------------------
+
+# Every pin of the netlist takes its own toggles from the gate-level run.
+# The register annotation is removed first, so that no pin keeps a value
+# from the RTL run.
+set source rtl
+set access_mw $rtl_access_mw
+if {$::env(NETLIST_SAIF) ne ""} {
+    set source netlist
+    set annotated [open $activity_file]
+    foreach line [split [read $annotated] \n] {
+        if {[regexp {^set_power_activity (-\S+) (.*) -density \S+ -duty \S+$} $line -> option objects]} {
+            eval unset_power_activity $option $objects
+        }
+    }
+    close $annotated
+    read_saif -scope [string map {. /} $::env(SAIF_SCOPE)] $::env(NETLIST_SAIF)
+
+    # OpenSTA applies annotated activity only where its propagation from
+    # the inputs and registers arrives, and it never crosses the macros'
+    # clock-to-output arcs, so the read data nets would keep none. Each
+    # macro output is disconnected in this session to make its loads start
+    # points that take their SAIF activity. The switching power of those
+    # nets, which the disconnection removes, is charged to the macros.
+    set output_nets {}
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $sram_master"] -filter "direction == output"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        lappend output_nets [list $pin $net [$net capacitance $corner max]]
+    }
+    foreach entry $output_nets {
+        lassign $entry pin net
+        disconnect_pin [get_full_name $net] $pin
+    }
+    set output_mw [dict create]
+    foreach entry $output_nets {
+        lassign $entry pin net farads
+        set density [lindex [get_property [lindex [get_pins -of_objects $net] 0] activity] 0]
+        set macro [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]
+        set milliwatts [expr {0.5 * $farads * $supply_volts ** 2 * $density * 1e3}]
+        if {[dict exists $output_mw $macro]} {
+            set milliwatts [expr {$milliwatts + [dict get $output_mw $macro]}]
+        }
+        dict set output_mw $macro $milliwatts
+    }
+    puts "macro output nets [llength $output_nets], switching [format %.3f [sum_of [dict values $output_mw]]] mW"
+
+    # A net counts as annotated when every cell pin on it took its activity
+    # from the SAIF, is a constant, or lies on an ungated clock, and so does
+    # a port. More than 0.1% of the nets and ports left to propagation fails
+    # the check.
+    set checked 0
+    set missing {}
+    foreach net [get_nets *] {
+        set pins [get_pins -quiet -of_objects $net]
+        if {$pins eq ""} continue
+        incr checked
+        foreach pin $pins {
+            if {[lindex [get_property $pin activity] 2] ni {saif constant clock}} {
+                lappend missing "net [get_full_name $net]"
+                break
+            }
+        }
+    }
+    foreach port [get_ports *] {
+        if {[[$block findBTerm [get_full_name $port]] getSigType] in {POWER GROUND}} continue
+        incr checked
+        if {[lindex [get_property [sta::get_port_pin $port] activity] 2] ni {saif constant clock}} {
+            lappend missing "port [get_full_name $port]"
+        }
+    }
+    set missing_file [open $out_dir/unannotated_nets.txt w]
+    puts $missing_file [join $missing \n]
+    close $missing_file
+    set share [expr {100.0 * ($checked - [llength $missing]) / max($checked, 1)}]
+    puts "activity netlist annotated [expr {$checked - [llength $missing]}] of $checked nets and ports ([format %.3f $share]%)"
+    if {$checked == 0 || [llength $missing] > 0.001 * $checked} {
+        error "[llength $missing] of $checked nets and ports have no activity from $::env(NETLIST_SAIF)"
+    }
+
+    set access_mw [macro_access $::env(SIMULATION_LOG) $::env(FROM_NS) $::env(TO_NS) $out_dir/macro_power.txt \
+        $::env(RTL_LOG)]
+    hold_macro_enables $access_mw
+    dict for {macro milliwatts} $output_mw {
+        dict set access_mw $macro [expr {[dict get $access_mw $macro] + $milliwatts}]
+    }
+}
 
 # ------------------------------------------------------------------------------
 # Power by instance
 # ------------------------------------------------------------------------------
 
-# STA takes the enables of a macro's clock-pin energy table as independent,
-# which they are not (a read raises the enable and the read strobe
-# together). The enables are therefore held in the idle state, whose entry
-# is zero, and each macro's access energy is charged from the counted
-# accesses instead.
-set macro_file $out_dir/macro_power.txt
-puts [exec python3 $here/macro_power.py $sram_dir/lib/${sram_master}_typ_1p20V_25C.lib \
-    $::env(SIMULATION_LOG) $::env(FROM_NS) $::env(TO_NS) $::env(SAIF_SCOPE) $macro_file]
-set access_mw [dict create]
-set macro_total_mw 0.0
-set macros [open $macro_file]
-foreach line [split [read $macros] \n] {
-    if {[llength $line] == 2} {
-        dict set access_mw [lindex $line 0] [lindex $line 1]
-        set macro_total_mw [expr {$macro_total_mw + [lindex $line 1]}]
-    }
-}
-close $macros
-
-set macro_count 0
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set plain [string map {\\ {}} [$inst getName]]
-    if {![dict exists $access_mw $plain]} {
-        error "macro $plain has no counted accesses"
-    }
-    set name [$inst getName]
-    foreach {pin duty} {A_MEN 1 A_WEN 0 A_REN 0 A_BIST_MEN 1 A_BIST_WEN 0 A_BIST_REN 0} {
-        set_power_activity -pins [get_pins $name/$pin] -density 0 -duty $duty
-    }
-    incr macro_count
-}
-if {$macro_count != [dict size $access_mw]} {
-    error "$macro_count macros in the database, [dict size $access_mw] counted in simulation"
-}
-
-set corner [sta::cmd_scene]
-set groups [sta::design_power $corner]
-set sta_total_mw [expr {[lindex $groups 3] * 1e3}]
+set sta_total_mw [expr {[lindex [sta::design_power $corner] 3] * 1e3}]
+set macro_total_mw [sum_of [dict values $access_mw]]
 set total_mw [expr {$sta_total_mw + $macro_total_mw}]
 report_power > $out_dir/power.rpt
 
@@ -167,13 +282,15 @@ puts $summary "case $load_case"
 puts $summary "corner typ"
 puts $summary "supply_v $supply_volts"
 puts $summary "parasitics $parasitics"
+puts $summary "activity $source"
 puts $summary "sta_mw $sta_total_mw"
 puts $summary "macro_access_mw $macro_total_mw"
 puts $summary "total_mw $total_mw"
+puts $summary "rtl_total_mw $rtl_total_mw"
 puts $summary "scale $scale"
 puts $summary "instances $instance_count"
 close $summary
-puts "power of $load_case: STA [format %.3f $sta_total_mw] mW, macro accesses [format %.3f $macro_total_mw] mW, total [format %.3f $total_mw] mW ($parasitics)"
+puts "power of $load_case from the $source: STA [format %.3f $sta_total_mw] mW, macro accesses [format %.3f $macro_total_mw] mW, total [format %.3f $total_mw] mW ($parasitics)"
 
 # ------------------------------------------------------------------------------
 # Supply taps

@@ -6,9 +6,10 @@
 import re
 import sys
 
-if len(sys.argv) != 7:
-    sys.exit("usage: macro_power.py LIBERTY SIMULATION_LOG FROM_NS TO_NS SCOPE OUT")
-liberty_path, log_path, from_ns, to_ns, scope, out_path = sys.argv[1:]
+if len(sys.argv) not in (7, 8):
+    sys.exit("usage: macro_power.py LIBERTY SIMULATION_LOG FROM_NS TO_NS SCOPE OUT [REFERENCE_LOG]")
+liberty_path, log_path, from_ns, to_ns, scope, out_path = sys.argv[1:7]
+reference_path = sys.argv[7] if len(sys.argv) == 8 else None
 window_ns = float(to_ns) - float(from_ns)
 if window_ns <= 0:
     sys.exit("error: empty window")
@@ -62,17 +63,27 @@ for clock in ("A_CLK", "A_BIST_CLK"):
 # Counted accesses
 # ------------------------------------------------------------------------------
 
+def read_counts(path):
+    counts = {}
+    for line in open(path):
+        match = re.match(r"ACCESS (\S+)\.access\S* (A_CLK|A_BIST_CLK) ([01]{3}) (\d+)$", line.strip())
+        if not match:
+            continue
+        macro, clock, state, count = match.groups()
+        if not macro.startswith(scope + "."):
+            sys.exit(f"error: macro {macro} lies outside {scope}")
+        key = (macro[len(scope) + 1:], clock, state)
+        if key in counts:
+            sys.exit(f"error: {path} counts {' '.join(key)} twice")
+        counts[key] = int(count)
+    return counts
+
+
+counts = read_counts(log_path)
 power = {}
 seen = {}
-for line in open(log_path):
-    match = re.match(r"ACCESS (\S+)\.access\S* (A_CLK|A_BIST_CLK) ([01]{3}) (\d+)$", line.strip())
-    if not match:
-        continue
-    path, clock, state, count = match.groups()
-    if not path.startswith(scope + "."):
-        sys.exit(f"error: macro {path} lies outside {scope}")
-    name = path[len(scope) + 1:]
-    power[name] = power.get(name, 0.0) + int(count) * energy[clock][int(state, 2)] / window_ns
+for (name, clock, state), count in counts.items():
+    power[name] = power.get(name, 0.0) + count * energy[clock][int(state, 2)] / window_ns
     seen[name] = seen.get(name, 0) + 1
 
 if not power:
@@ -85,3 +96,20 @@ with open(out_path, "w") as out:
     for name in sorted(power):
         out.write(f"{name} {power[name]:.6f}\n")
 print(f"macro access power {sum(power.values()):.3f} mW over {len(power)} macros")
+
+# ------------------------------------------------------------------------------
+# Agreement with a second run
+# ------------------------------------------------------------------------------
+
+# The netlist run must count the same accesses as the RTL run, since both
+# drive one bench over the same window.
+if reference_path:
+    reference = read_counts(reference_path)
+    differing = [key for key in sorted(set(counts) | set(reference)) if counts.get(key) != reference.get(key)]
+    for name, clock, state in differing[:10]:
+        print(f"macro access {name} {clock} {state}: {counts.get((name, clock, state))} here, "
+              f"{reference.get((name, clock, state))} in {reference_path}")
+    if differing:
+        sys.exit(f"error: {len(differing)} of {len(counts)} access counts differ from {reference_path}")
+    print(f"macro access counts agree with {reference_path}: {len(counts)} counts over {len(power)} macros, "
+          f"{sum(counts.values())} edges")

@@ -59,6 +59,8 @@ for key in sorted(set(expected) | set(found)):
 # ------------------------------------------------------------------------------
 
 rows = []
+layers = []
+compared = []
 totals = {}
 scale = None
 for case in cases:
@@ -70,7 +72,8 @@ for case in cases:
         supply = float(power["supply_v"])
     except (KeyError, ValueError):
         sys.exit(f"load case IR: FAIL (power figures of {case} unread)")
-    totals[case] = (total_mw, float(power["sta_mw"]), float(power["macro_access_mw"]), power["parasitics"])
+    totals[case] = (total_mw, float(power["sta_mw"]), float(power["macro_access_mw"]), power["parasitics"],
+                    power.get("activity", "rtl"), float(power.get("rtl_total_mw", total_mw)))
     for net in ("VDD", "VSS"):
         rail, extra = read_pairs(os.path.join(work, case, f"rail_{net}.txt"))
         try:
@@ -85,19 +88,34 @@ for case in cases:
         for key, value in extra:
             if key == "problem":
                 failures.append(f"{case} {net}: {value}")
+            elif key == "layer":
+                layers.append((case, net, value))
+        shared, _ = read_pairs(os.path.join(work, case, f"rail_{net}_all_links.txt"))
+        try:
+            compared.append((case, net, float(shared["drop_v"]) * 1e3, float(shared["em_ratio"]) * 100, shared["em_object"]))
+        except (KeyError, ValueError):
+            sys.exit(f"load case IR: FAIL (figures of {case} on {net} with every pin link unread)")
         if drop_pct > drop_limit_pct:
             failures.append(f"drop: {case} {net} drops {drop_mv:.1f} mV ({drop_pct:.2f}%) at {drop_pin}, limit {drop_limit_pct}%")
         if em_pct >= em_limit_pct:
             failures.append(f"current density: {case} {net} reaches {em_pct:.1f}% of the DC limit in {em_object}, limit {em_limit_pct}%")
 
-print(f"Load cases at {scale:g} times their power, typical corner ({corner}, {supply:g} V), fed at the block pins only")
+print(f"Load cases at {scale:g} times their power, typical corner ({corner}, {supply:g} V), fed at the block pins only, each standard cell joined to its rail at one node")
 print(f"{'case':<10}{'rail':<6}{'power mW':>10}{'drop mV':>10}{'drop %':>8}{'EM %':>8}  worst current density")
 for case, net, total_mw, drop_mv, drop_pct, em_pct, em_object, drop_pin in rows:
     print(f"{case:<10}{net:<6}{total_mw:>10.1f}{drop_mv:>10.2f}{drop_pct:>8.2f}{em_pct:>8.1f}  {em_object}")
 for case, net, total_mw, drop_mv, drop_pct, em_pct, em_object, drop_pin in rows:
     print(f"worst drop {case} {net}: {drop_pin}")
-for case, (total_mw, sta_mw, macro_mw, parasitics) in totals.items():
-    print(f"power {case}: {total_mw:.1f} mW at 1x ({sta_mw:.1f} mW from STA, {macro_mw:.1f} mW of counted macro accesses; {parasitics})")
+for case, net, value in layers:
+    layer, ratio, where = value.split(" ", 2)
+    print(f"worst current density {case} {net} {layer}: {float(ratio) * 100:.1f}% in {where}")
+print("same grid with every rectangle of a cell pin linked to the pin node:")
+for case, net, drop_mv, em_pct, em_object in compared:
+    print(f"  {case:<10}{net:<6}{drop_mv:>8.2f} mV{em_pct:>8.1f} %  {em_object}")
+for case, (total_mw, sta_mw, macro_mw, parasitics, source, rtl_mw) in totals.items():
+    print(f"power {case}: {total_mw:.1f} mW at 1x from {source} activity ({sta_mw:.1f} mW from STA, {macro_mw:.1f} mW of counted macro accesses; {parasitics})")
+    if source != "rtl":
+        print(f"power {case} from RTL register activity: {rtl_mw:.1f} mW at 1x")
 heavier = max(totals, key=lambda case: totals[case][0])
 print(f"heavier load case: {heavier}")
 print(f"limits: drop {drop_limit_pct}% of the supply per rail, current density under {em_limit_pct}% of the DC limit")
