@@ -1188,26 +1188,27 @@ each strap must carry its share of about 7 mA at no more than 0.98 mA a via.
 10.3 Measured load cases
 ------------------------
 
-The load cases were measured on the final database of run r09 by ``make
-check-load-case-ir``. Register activity comes from the RTL bench (the
-workload window of ``test=workload`` and the whole March C- of ``test=bist``),
-macro power from the accesses counted in those runs, and the rest from
-OpenSTA at the typical corner with extracted parasitics. The grid is solved
-from the five taps a rail only. The results at 1.25 times each case's power
-are listed below.
+The load cases were measured on the final database of run r15 by ``make
+check-load-case-ir``. Activity comes from a simulation of the final netlist in
+the bench (the workload window of ``test=workload`` and the whole March C- of
+``test=bist``), which annotates every net. Macro power comes from the accesses
+counted in those runs, and the rest from OpenSTA at the typical corner with
+extracted parasitics. Each standard cell is joined to its rail at one node,
+and the grid is solved from the five taps a rail only. The results at 1.25
+times each case's power are listed below.
 
 ==========  ==========  ==========  ==========  =========================
 Case        Power       Drop VDD    Drop VSS    Worst current density
 ==========  ==========  ==========  ==========  =========================
-workload    147.2 mW    1.72%       2.19%       107.6% (Metal1 rail)
-BIST        242.7 mW    1.45%       1.46%       77.2% (Metal1 rail)
+workload    93.2 mW     1.18%       0.82%       46.4% (Metal1 rail)
+BIST        233.6 mW    1.99%       1.60%       51.8% (Metal1 rail)
 ==========  ==========  ==========  ==========  =========================
 
-BIST is the heavier case, but the workload's power stands in the east column
-and the middle of the south channel, so it drops further. The workload's VSS
-rail misses the 2% limit and the Metal1 rails miss the 70% current-density
-limit, in both cases beside the densest logic. The straps, bands and vias
-stay under 47% of their limits (the Metal5 edge band in BIST is the highest).
+BIST is the heavier case and sets the margin: its VDD rail ends 0.01 points
+under the 2% limit. The straps, bands and vias stay under 47% of their limits
+(the Metal5 edge band in BIST is the highest). Register activity from the RTL
+bench, propagated through the logic by OpenSTA, gives 147.9 mW for the
+workload instead of 93.2 mW, and the check prints both figures.
 
 11 Test
 =======
@@ -1223,12 +1224,12 @@ is ``scan_en``. In shift, ``scan_clk`` drives both clock ports at 25 MHz, both
 resets are held high, ``bist_en`` is held low, and ``test_mode`` keeps the macros
 disabled.
 
-In run r03 each chain holds 1,340 or 1,341 flops, and the falling-edge
-registers stand at the head of each chain. The scan shift simulation
+Each chain holds 1,340 or 1,341 flops, and the falling-edge registers stand
+at the head of each chain. The flops of the ``ctrl_clk`` domain close the
+last chain, behind one lockup latch (``scan_lockup_7``, ``sg13g2_dllrq_1``),
+so that no chain changes clock domain twice. The scan shift simulation
 (``make check-scan``) shifts a 2,048-bit pattern through every chain of the
-placed netlist and finds all eight intact. Two items are still open. No lockup
-latches have been added yet, and the chains mix flops of the ``clk`` and
-``ctrl_clk`` domains.
+final netlist and finds all eight intact.
 
 11.2 Memory BIST
 ----------------

@@ -7,7 +7,7 @@ the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns setup uncertainty,
 with ideal clocks before the clock tree. From r09 on it is sign-off's, with
 extracted parasitics, and rows marked "flow constraints" come from the flow's
 own report after the clock tree. Each run has a record beside this file, and
-the sign-off record of r09 is ``signoff.csv``.
+the sign-off record is ``signoff.csv`` (r09, with the slack figures of r15).
 
 .. list-table::
    :header-rows: 1
@@ -110,4 +110,49 @@ the sign-off record of r09 is ``signoff.csv``.
      - -0.157 (shift, fast)
      - 0
      - not run
+     - 3,157.4 x 1,976.9
+   * - r11_fitted_parasitics (r11)
+     - 30ded86
+     - detailed route, stopped
+     - -0.457 (flow, global route)
+     - not timed
+     - -0.052 (flow, global route)
+     - 0
+     - not run
+     - 3,157.4 x 1,976.9
+   * - r11_fitted_parasitics (r12)
+     - 30ded86
+     - GDS, sign-off timing
+     - -0.241
+     - -0.243
+     - -0.017 (shift, fast)
+     - 0
+     - not run
+     - 3,157.4 x 1,976.9
+   * - r11_fitted_parasitics (r13)
+     - 30ded86
+     - GDS, sign-off timing
+     - -0.777
+     - -6.112
+     - +0.005
+     - 0
+     - not run
+     - 3,157.4 x 1,976.9
+   * - r14_one_piece
+     - 30ded86
+     - make signoff, clean clone
+     - -1.045
+     - -15.75
+     - -0.107 (shift, fast)
+     - 0
+     - 0 (drc passes)
+     - 3,157.4 x 1,976.9
+   * - r15_one_piece
+     - 30ded86
+     - make signoff, clean clone
+     - +0.002
+     - 0.000
+     - +0.014 (shift, fast)
+     - 0
+     - 1 (M2.b)
      - 3,157.4 x 1,976.9

@@ -10,46 +10,48 @@ the host loads state and coefficients over AXI4-Lite. The block is one flat
 hard macro in IHP SG13G2 at 117.5 MHz, with 14 `RM_IHPSG13_1P_512x64_c2_bm_bist`
 macros, full scan and memory BIST.
 
-![Voice array as routed, run r09: cache macros in two pair rows, state and coefficient macros in the south row, the refill logic in the west strip and the decoder, directory and mix accumulators in the east column](runs/layout.png)
+![Voice array as routed, run r15: cache macros in two pair rows, state and coefficient macros in the south row, the refill logic in the west strip and the decoder, directory and mix accumulators in the east column](runs/layout.png)
 
-The block is **not signed off**. The flow runs from RTL to a routed GDS, and
-the whole `signoff` run and every own check have been made on it. With the
-configuration and bench of this commit, sign-off of run r09 ends OPEN: 25
-checks pass, drc and lvs passed in the whole run on the same GDS, and slack,
-clocks and electrical are open with the figures below and in
+The block is **not signed off**. `make signoff` rebuilds it from a clean
+checkout to a routed GDS and runs the whole `signoff` run and every own check
+(run r15, commit 3530101, 2 h 44 min). Setup and hold are met in every mode.
+Sign-off's verdict on r15 is FAIL: drc finds one Metal2 notch that the router
+left, and clocks and electrical are open with the figures below and in
 `signoff/pending`. The RTL is frozen (below).
 
 ## Targets and results
 
 Each figure names the run and commit it comes from. Timing is `signoff`'s,
 with extracted parasitics at the slow (1.08 V, 125 C) and fast corners and 5%
-OCV, unless the row says otherwise.
+OCV, unless the row says otherwise. Run r15 is `make signoff` of commit
+3530101 in a fresh clone with an empty HOME.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Voices a frame | 512 | 512 | bench `test=workload`, `signoff` run of r09, commit 171beb4 |
+| Voices a frame | 512 | 512 | bench `test=workload`, sign-off of r15 |
 | Slot latency, state read to mix accumulate | at most 28 cycles | 24 | same run |
 | Strobe to last mix beat | at most 2,100 cycles | 2,088 | same run |
 | Bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 14 of 14 bench items; coverage and mutants pass (one survivor, below) | same run |
-| Netlist simulation | the bench on the synthesized and final netlists | 20 of 20 runs pass | `signoff --only gatesim` on r09, bench of commit c492d62 |
-| Equivalence, RTL match | proved | pass (equiv, rtl) | `signoff` run of r09 |
-| Core clock, setup at slow with 5% OCV | 8.51 ns, WNS >= 0 | **-1.045 ns** in func (74 endpoints), -0.725 ns in bist | `signoff` run of r09 |
-| Hold at slow and fast | >= 0 | **-0.008 ns** in func and bist at fast, **-0.107 ns** in shift at fast (27 endpoints) | same run |
-| Clocks | port registers within 0.5 ns of the mean; clock-pin slew 150 ps at typical | **0.804 ns** (8 of 245 port registers), **321 ps** on 21 pins | same run |
-| Slew, capacitance, fanout | Liberty and SDC limits | **178** pins over the slew and **168** over the capacitance limit at slow | same run |
+| Netlist simulation | the bench on the synthesized and final netlists | 20 of 20 runs pass | same run |
+| Equivalence, RTL match | proved | pass (equiv, rtl) | same run |
+| Core clock, setup at slow with 5% OCV | 8.51 ns, WNS >= 0 | +0.002 ns (func, the read of bank 4's macro) | same run; `signoff --only slack` with this commit's `signoff/pending` passes |
+| Hold at slow and fast | >= 0 | +0.014 ns (shift, fast) | same |
+| Clocks | port registers within 0.5 ns of the mean; clock-pin slew 150 ps at typical | **0.662 ns** (96 of 245 port registers), **283 ps** on 49 pins | same run |
+| Slew, capacitance, fanout | Liberty and SDC limits | **16** pins over the slew and **25** over the capacitance limit at slow; fanout passes | same run |
 | Port budgets and constraints | 4.7, 3.4 and 8.5 ns | sdc, constrained and exceptions pass | same run |
-| Crossings, structure | listed schemes; no unlisted latch, constant or unread port | pass | `signoff --only structure,crossings` on r09 |
-| Utilization | 52% at start | 51.9% after floorplan, 54.0% placed, 56.6% routed | r09, floorplan check, clock-tree report |
-| Outline | 1.6:1 | core 3,157.44 x 1,976.94 um (frozen) | r09 |
-| Size | planned 32,000 instances; bar 64,000 | 52,407 cells after synthesis without ABC buffers (size passes); 82,254 cells and 14 macros routed | r09 |
-| Global-route overflow | 0 | 0; the heat map is `runs/congestion.png` | r09 |
-| Routing, antennas | clean | pass (routing, antenna) | `signoff` run of r09 |
-| DRC, LVS | clean | pass (drc, lvs); the command does not check density | same run |
-| Power and static IR drop, workload | 1.6% at 1 x | 86.8 mW from the gate-level workload; ir passes | same run |
-| Static IR drop, both load cases | 2% at 1.25 x | workload **2.19%** (VSS), BIST 1.46% | `make check-load-case-ir` on r09 |
-| Electromigration | under 70% of DC limit at 1.25 x | **107.6%** on Metal1 rails | same check |
-| Scan, four-state, BIST on the final netlist | chains intact; no unknown control output; BIST passes | 8 chains intact; none unknown in 411 edges; bist_fail 0 on 14 macros | own checks on r09 |
-| TopMetal2 | nothing drawn | no shape | `make check-topmetal2` on r09 |
+| Crossings, structure | listed schemes; no unlisted latch, constant or unread port | pass | same run |
+| Utilization | 52% at start | 51.9% after floorplan, 54.0% placed, 56.4% routed | r15, floorplan check and sign-off |
+| Outline | 1.6:1 | core 3,157.44 x 1,976.94 um (frozen) | r15 |
+| Size | planned 32,000 instances; bar 64,000 | 52,407 cells after synthesis without ABC buffers (size passes); 81,726 cells and 14 macros routed | r15 |
+| Global-route overflow | 0 | 0 (30.8% of the resources); the heat map is `runs/congestion.png` | r15 |
+| Routing, antennas | clean | pass (routing, antenna) | sign-off of r15 |
+| DRC, LVS | clean | lvs passes; drc **1** M2.b notch at (657.60, 319.32) on one net; the command does not check density | same run |
+| Power and static IR drop, workload | 1.6% at 1 x | 86.4 mW from the gate-level workload; ir passes | same run |
+| Static IR drop, both load cases | 2% at 1.25 x | workload 1.18% (VDD), BIST 1.99% (VDD), gate-level activity of the final netlist | `make check-load-case-ir` on r15 |
+| Electromigration | under 70% of DC limit at 1.25 x | 51.8% (Metal1 rail, BIST); straps and vias at most 46.5% | same check |
+| Scan, four-state, BIST on the final netlist | chains intact; no unknown control output; BIST passes | 8 chains intact; none unknown in 411 edges; bist_fail 0 on 14 macros | own checks on r15 |
+| Hand-off views | LEF with taps, Liberty per corner, netlist, SPEF, SDC | built; check-views passes (380 LEF pins, supply pins on the ten taps; clock-to-output 1.490 to 2.279 ns fast, 3.362 to 5.794 ns slow) | `make views check-views` on r15 |
+| TopMetal2 | nothing drawn | no shape | `make check-topmetal2` on r15 |
 
 ## RTL freeze
 
@@ -71,44 +73,43 @@ test.
 Closed: the specification and review table, the Murphi models, the RTL
 (frozen), the testbench and reference model, constraints for func, bist and
 shift, the whole flow from synthesis to GDS with placement regions, scan
-chains with a lockup latch, clock trees, routing and a timing ECO stage, and
-the own checks on the final database (scan shift, four-state reset, BIST,
-TopMetal2, clock tree, load-case drop and current density).
+chains with a lockup latch, clock trees, routing and a timing ECO stage, the
+hand-off views, and the own checks on the final database (scan shift,
+four-state reset, BIST, TopMetal2, clock tree, load-case drop and current
+density, views). `make signoff` has run in one piece from a clean checkout
+(runs r14 and r15).
 
-Open, each with its figure in `signoff/pending` and in the table above:
-setup and hold, the port-register clock spread and typical clock slew,
-signal slew and capacitance after routing, the drop of the workload's VSS
-rail at 1.25 times its power and the Metal1 current density. Run r10 tried a
-repair of slew and capacitance on the routed wires; it left 59 and 106 pins
-over but lost 1.3 ns of setup, so the flow keeps the stage of r09.
-The hand-off views (LEF abstract, Liberty) are not built yet.
-`make signoff` was not run in one piece from a clean checkout. Run r09 was
-built with the same make stages, partly in a second working tree with its own
-build folder, and the whole sign-off run and the own checks were made on its
-final database (`runs/r09_routed.rst`).
+Setup and hold close since the flow estimates wires with values fitted to
+the kit's extraction (`flow/rc.tcl`, written by `flow/fit_rc.py`; run
+records r11 to r13). Open, each with its figure in `signoff/pending` and in
+the table above: the port-register clock spread and typical clock slew, and
+signal slew and capacitance after routing, and the one Metal2 notch that
+drc finds in r15.
 
 ## Known weaknesses
 
 These were found by the runs or by reading, and are not yet answered.
 
-- The setup misses are on long paths from the ring directory in the east
-  column to the request registers of the west banks, and from the BIST
-  collars; the placement regions put the directory 1.5 mm from the west
-  banks.
+- Setup closes by 2 ps. The worst paths are macro reads: the 6.8 ns access
+  at the slow corner leaves about 1.2 ns, and the timing-driven placer draws
+  some read registers toward their loads, up to 1.6 mm from their macro
+  (r12). Holding them beside their pins must happen before the chains are
+  stitched; a move after stitching read -4 ns at placement (`runs/r11_fitted_parasitics.rst`).
 - The core clock's registers arrive over 1.8 ns at the slow corner (clock
-  report of r09). The flow balances gated branches coarsely, and the beat
-  registers of the refill path sit 0.8 ns after the mean.
-- The flow's own extraction uses the platform's 2 ohm vias and nominal
-  capacitance, where sign-off uses the kit's 20 ohm and corner capacitance;
-  the ECO stage therefore saw -0.284 ns where sign-off found -1.045 ns.
-  Run r10 records the corrected extraction.
-- The load-case check takes register activity from the RTL bench and lets
-  OpenSTA propagate it, which gives 147.2 mW for the workload, against 86.8 mW
-  that sign-off measures on the gate-level workload. Its drop and current
-  figures for the workload are pessimistic by up to that ratio.
-- The load-case check joins each cell pin to several rail nodes, which
-  overstates Metal1 current by 1.2 to 1.5 times against a model with one
-  link per cell, and understates the drop by about 2 mV.
+  report of r15). Gated branches are balanced coarsely: the 129 beat_data
+  registers behind the beat clock gate arrive 0.66 ns before the port
+  registers' mean, and some of their clock nets route at two to three times
+  their estimated capacitance.
+- Electrical repair on the routed database cost more setup than it saved in
+  runs r10 and r13, so the last slew and capacitance misses (long nets from
+  macro read registers) wait for the placement fix above.
+- The detailed router reports no violation where the kit's deck finds a
+  notch (a 5 nm jog on Metal2 in r15).
+- The load-case check passes on the gate-level activity of one workload run
+  and one BIST run of the final netlist. BIST's VDD rail drops 1.99% at 1.25
+  times, 0.01 points under the limit. With register activity from the RTL
+  bench propagated by OpenSTA (147.9 mW for the workload, `LOAD_CASE_ACTIVITY=rtl`)
+  the check still fails.
 - One mutant survives (29 of 30 overall, 20 of 20 in control logic): a
   clock-gate enable stuck at 1 on the prefetch decision register, which only
   clocks that register in more cycles than it needs.
@@ -128,15 +129,17 @@ These were found by the runs or by reading, and are not yet answered.
 | `.ci/run` | the test command: `make ci` |
 | `make ci` | `signoff` on lock, design, bench, coverage and mutants; the flow through placement; the floorplan check and its failing case; `signoff --early` on the placed database |
 | `make synth`, `floorplan`, `pdn`, `global-place`, `place` | one flow stage each, into `build/flow/`; a stage reruns only when its inputs' content changes |
-| `make cts`, `global-route`, `route`, `eco`, `gds` | clock trees, global route with hold repair, detailed route with antennas and fill, timing repair on the extracted routed database, and the final database, netlist, DEF and GDS |
-| `make signoff` | rebuilds every stage as needed, then the whole `signoff` run and every own check on the final database |
+| `make cts`, `global-route`, `route`, `eco`, `gds` | clock trees, global route with repair of slew, capacitance, setup and hold in up to three rounds, detailed route with antennas and fill, timing repair on the extracted routed database, and the final database, netlist, DEF and GDS |
+| `make signoff` | rebuilds every stage as needed, then the whole `signoff` run, the hand-off views and every own check on the final database |
+| `make views` | the hand-off views in `build/flow/views/`: abstract LEF with the supply taps, Liberty models at slow, typical and fast, netlist, SPEF per corner, SDC per mode and the GDS |
 | `make timing`, `density`, `image`, `cts-timing`, `final-timing`, `final-image`, `congestion-image` | reports and pictures by stage; the congestion picture is the GUI's routing heat map of the global-route database, from blue (empty) to red (full), where the macros read full because they block Metal1 to Metal4 |
-| `make check-scan`, `check-four-state`, `check-bist-netlist`, `check-load-case-ir`, `report-clock-tree`, `check-topmetal2` | the own checks (each has a `test-` target that shows it failing on a bad input) |
+| `make check-scan`, `check-four-state`, `check-bist-netlist`, `check-load-case-ir`, `report-clock-tree`, `check-topmetal2`, `check-views` | the own checks (each has a `test-` target that shows it failing on a bad input) |
 | `make model` | the Murphi models (needs the Debian package `rumur`; outside CI) |
 
 Tools the project needs: `signoff` (the sign-off command installed on the
 machine; only its SIGNOFF PASS signs the block off), Yosys with `read_slang`,
 OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout with its Python module,
+ngspice (the load-case grid solve), Python 3 with NumPy (`flow/fit_rc.py`),
 rumur, and the IHP SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow platform
 in `$FLOW_HOME`.
 
