@@ -91,6 +91,17 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# The detailed router left a 5 nm jog on this net's Metal2 route, a notch
+# that sign-off's DRC of run r15 failed (M2.b at 657.60, 319.32) while the
+# router reported none, so the net is routed again.
+set drc_reroute_nets {_067806_}
+foreach name $drc_reroute_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "net $name of the DRC reroute list does not exist"
+    }
+    dict set touched $name $net
+}
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]

@@ -101,3 +101,14 @@ All passed.
 
 Density is not checked by the sign-off command. The views have not been
 read by a top-level flow.
+
+5 Run r16
+=========
+
+The eco stage of commit 9f0eaf8's successor adds net ``_067806_`` to the
+nets it routes again. Run r16 took the routed database of r15 through that
+stage and the finish stage (781 nets routed again), and ``signoff run
+--only drc,lvs,slack,routing,antenna`` passed all five: drc 3 of 3, lvs 10
+of 10, setup +0.002 ns and hold +0.014 ns as in r15. Clocks, electrical and
+the own checks were not run on r16, and the whole ``make signoff`` of that
+commit has not run in one piece.

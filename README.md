@@ -45,7 +45,7 @@ OCV, unless the row says otherwise. Run r15 is `make signoff` of commit
 | Size | planned 32,000 instances; bar 64,000 | 52,407 cells after synthesis without ABC buffers (size passes); 81,726 cells and 14 macros routed | r15 |
 | Global-route overflow | 0 | 0 (30.8% of the resources); the heat map is `runs/congestion.png` | r15 |
 | Routing, antennas | clean | pass (routing, antenna) | sign-off of r15 |
-| DRC, LVS | clean | lvs passes; drc **1** M2.b notch at (657.60, 319.32) on one net; the command does not check density | same run |
+| DRC, LVS | clean | r15: lvs passes, drc **1** M2.b notch at (657.60, 319.32) on one net; r16 (eco of this commit on r15's route): drc and lvs pass; the command does not check density | sign-off of r15; `signoff --only drc,lvs,slack,routing,antenna` of r16 |
 | Power and static IR drop, workload | 1.6% at 1 x | 86.4 mW from the gate-level workload; ir passes | same run |
 | Static IR drop, both load cases | 2% at 1.25 x | workload 1.18% (VDD), BIST 1.99% (VDD), gate-level activity of the final netlist | `make check-load-case-ir` on r15 |
 | Electromigration | under 70% of DC limit at 1.25 x | 51.8% (Metal1 rail, BIST); straps and vias at most 46.5% | same check |
@@ -83,8 +83,11 @@ Setup and hold close since the flow estimates wires with values fitted to
 the kit's extraction (`flow/rc.tcl`, written by `flow/fit_rc.py`; run
 records r11 to r13). Open, each with its figure in `signoff/pending` and in
 the table above: the port-register clock spread and typical clock slew, and
-signal slew and capacitance after routing, and the one Metal2 notch that
-drc finds in r15.
+signal slew and capacitance after routing. The one Metal2 notch that drc
+found in r15 is gone in run r16, where the eco stage of this commit routed
+its net again on r15's routed database; drc, lvs, routing, antenna and slack
+pass there (`runs/r15_one_piece.rst`, section 5). `make signoff` of this
+commit has not run in one piece.
 
 ## Known weaknesses
 
@@ -104,7 +107,8 @@ These were found by the runs or by reading, and are not yet answered.
   runs r10 and r13, so the last slew and capacitance misses (long nets from
   macro read registers) wait for the placement fix above.
 - The detailed router reports no violation where the kit's deck finds a
-  notch (a 5 nm jog on Metal2 in r15).
+  notch (a 5 nm jog on Metal2 in r15). The eco stage routes the nets named
+  from sign-off's DRC again; the list is by name and holds for this netlist.
 - The load-case check passes on the gate-level activity of one workload run
   and one BIST run of the final netlist. BIST's VDD rail drops 1.99% at 1.25
   times, 0.01 points under the limit. With register activity from the RTL
