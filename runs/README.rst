@@ -156,3 +156,12 @@ the sign-off record is ``signoff.csv`` (r09, with the slack figures of r15).
      - 0
      - 1 (M2.b)
      - 3,157.4 x 1,976.9
+   * - r15_one_piece (r16)
+     - 30ded86
+     - eco and GDS on r15's route; drc, lvs, slack
+     - +0.002
+     - 0.000
+     - +0.014 (shift, fast)
+     - 0
+     - 0 (drc passes)
+     - 3,157.4 x 1,976.9

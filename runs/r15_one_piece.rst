@@ -105,7 +105,7 @@ read by a top-level flow.
 5 Run r16
 =========
 
-The eco stage of commit 9f0eaf8's successor adds net ``_067806_`` to the
+The eco stage of the commit after 9f0eaf8 adds net ``_067806_`` to the
 nets it routes again. Run r16 took the routed database of r15 through that
 stage and the finish stage (781 nets routed again), and ``signoff run
 --only drc,lvs,slack,routing,antenna`` passed all five: drc 3 of 3, lvs 10
