@@ -85,3 +85,12 @@ test-load-case-ir-delays:
 	grep -q '^REPLAY cycles [0-9]* mismatches 1 ' $(LOAD_CASE_DIR)/delays/flipped.log \
 	    && echo "test of the delay activity replay: PASS (the flipped output was reported)" \
 	    || { echo "test of the delay activity replay: FAIL (the flipped output was not reported once)"; exit 1; }
+
+# The check on this database, whose grid must pass every judged source, with
+# one output bit flipped in the port record of the timed replay: the replay
+# alone must fail it. About as long as check-load-case-ir.
+.PHONY: test-check-load-case-ir-replay
+
+test-check-load-case-ir-replay:
+	tests/load_case_ir/test_check_load_case_ir_replay.sh $(LOAD_CASE_DB) $(LOAD_CASE_DIR)/replay_flipped \
+	    "$(LOAD_CASE_ENV)" $(LOAD_CASE_SPEF)
