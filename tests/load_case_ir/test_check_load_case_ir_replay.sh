@@ -26,6 +26,7 @@ reported() {
 }
 
 [ -f "$database" ] || failed "no database $database"
+mkdir -p "$(dirname "$work")" || failed "no folder for $work"
 env $environment PLANT_FLIPPED_OUTPUT=300 "$here/check_load_case_ir.sh" "$database" "$work" $spef > "$log" 2>&1
 status=$?
 sed -n '/^Activity source/,$p' "$log"
