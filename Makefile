@@ -270,6 +270,15 @@ signoff: $(FINAL_GDS) final-timing final-image views
 signoff-tool: $(FINAL_GDS) views
 	$(SIGNOFF) --out $(SIGNOFF_OUT)
 
+# Worst setup and hold paths of each mode and corner from sign-off's timing
+# reports, as a page for the run records: make worst-paths WORST_PATHS_RUN=rNN
+WORST_PATHS_RUN  ?= the database
+WORST_PATHS_PAGE ?= runs/worst_paths.rst
+
+.PHONY: worst-paths
+worst-paths:
+	python3 flow/worst_paths.py $(SIGNOFF_OUT)/timing "$(WORST_PATHS_RUN)" $(WORST_PATHS_PAGE)
+
 FINAL_SPEF     := $(BUILD)/6_final.spef
 
 $(FINAL_SPEF): $(FINAL_GDS) flow/extract.tcl

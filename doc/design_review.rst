@@ -136,9 +136,11 @@ of the Voice array specification, section 8.4.
 +------+------------------------------------------+----------+----------------------------------------+------------------------------------+
 | S3   | Sign-off assumed ideal coincident edges  | medium   | Integration limits of 100 ps pin skew  | Constraints (100 ps, 45% to 55%).  |
 |      | at two separate clock pins with 50 ps of |          | and 45% to 55% duty cycle, applied as  | Sign-off timing of r09 in every    |
-|      | hold uncertainty, and an unspecified     |          | extra uncertainty on cross-clock and   | mode at slow, typical and fast;    |
-|      | duty cycle shortens the half-cycle paths |          | half-cycle paths in every mode.        | the setup and hold misses are      |
-|      | into the macros.                         |          |                                        | listed in signoff/pending.         |
+|      | hold uncertainty, and an unspecified     |          | extra uncertainty on cross-clock and   | mode at slow, typical and fast,    |
+|      | duty cycle shortens the half-cycle paths |          | half-cycle paths in every mode.        | whose setup and hold misses were   |
+|      | into the macros.                         |          |                                        | then listed in signoff/pending;    |
+|      |                                          |          |                                        | the closing run r29 meets setup    |
+|      |                                          |          |                                        | and hold in every mode.            |
 +------+------------------------------------------+----------+----------------------------------------+------------------------------------+
 | S4   | After a core reset the directory is      | high     | A core reset sets the error bit of     | Bench ``test=reset_alone`` and     |
 |      | empty but the fetch addresses have       |          | every channel, so every voice is muted | ``test=bist``                      |
@@ -183,23 +185,21 @@ of the Voice array specification, section 8.4.
 |      | logic drove a millimetre of wire to its  |          | registers before the tree, and beside  | 3.9 ns. Run r21: port registers    |
 |      | subtree: 1.8 ns of slew and the beat     |          | its only buffer after it. Leaf nets    | 0.429 ns from the mean and 5 clock |
 |      | registers clocked 3.8 ns late, -2.0 ns   |          | over 0.2 ns of slew at the slow corner | pins at 174 ps at typical (C3).    |
-|      | of setup on global-route estimates (run  |          | get a stronger driver or are split.    | Release run r27: clocks 21 of 21,  |
-|      | r07).                                    |          |                                        | port registers 0.438 ns from the   |
-|      |                                          |          |                                        | mean, worst clock pin 114 ps at    |
-|      |                                          |          |                                        | typical.                           |
+|      | of setup on global-route estimates (run  |          | get a stronger driver or are split.    | Release run r27 and closing run    |
+|      | r07).                                    |          |                                        | r29: clocks 21 of 21, port         |
+|      |                                          |          |                                        | registers 0.438 ns from the mean,  |
+|      |                                          |          |                                        | worst clock pin 114 ps at typical. |
 +------+------------------------------------------+----------+----------------------------------------+------------------------------------+
-| T7   | Static drop at 1.25 times each load case | high     | TopMetal1 straps 30 um wide over six-  | make check-load-case-ir on the     |
-|      | reached 2.1 to 2.3% per rail, and the    |          | cut rail stacks (run r09), then three  | release database r27, with the     |
-|      | Metal1 rails carried up to 144% of the   |          | stacks a strap under straps 34 um      | wire capacitance counted:          |
-|      | DC current-density limit (clock-tree     |          | across in two parts (C4). Straps of 4  | gate-level 0.93% (workload) and    |
-|      | database of run r04).                    |          | um every 40 um were worse (run r06).   | 1.69% (BIST), 48.5% of the DC      |
-|      |                                          |          |                                        | limit; timed workload frame 1.33%, |
-|      |                                          |          |                                        | 47.4%; propagated BIST 1.73%,      |
-|      |                                          |          |                                        | 51.1%; all judged sources pass.    |
-|      |                                          |          |                                        | The propagated workload (3.34%,    |
+| T7   | Static drop at 1.25 times each load case | high     | TopMetal1 straps 30 um wide over six-  | make check-load-case-ir in the     |
+|      | reached 2.1 to 2.3% per rail, and the    |          | cut rail stacks (run r09), then three  | closing run r29, with the wire     |
+|      | Metal1 rails carried up to 144% of the   |          | stacks a strap under straps 34 um      | capacitance counted: gate-level    |
+|      | DC current-density limit (clock-tree     |          | across in two parts (C4). Straps of 4  | 0.93% (workload) and 1.69% (BIST), |
+|      | database of run r04).                    |          | um every 40 um were worse (run r06).   | 48.5% of the DC limit; timed       |
+|      |                                          |          |                                        | workload frame 1.33%, 47.4%;       |
+|      |                                          |          |                                        | propagated BIST 1.73%, 51.1%; all  |
+|      |                                          |          |                                        | judged sources pass. The           |
+|      |                                          |          |                                        | propagated workload (3.34%,        |
 |      |                                          |          |                                        | 106.2%) is reported, not judged.   |
-|      |                                          |          |                                        | Open until a make signoff with     |
-|      |                                          |          |                                        | this check.                        |
 +------+------------------------------------------+----------+----------------------------------------+------------------------------------+
 | T8   | The bench checked the mix and BIST       | medium   | The output checks start at the edge    | ``signoff --only gatesim`` on r09: |
 |      | outputs from the first edge. Sign-off's  |          | after the power-on reset asserts, two  | 20 of 20 netlist runs pass; the    |
@@ -211,8 +211,8 @@ of the Voice array specification, section 8.4.
 | C1   | The die, the core and the ten taps were  | high     | The die, core, macro boxes, TopMetal1  | make test-check-floorplan          |
 |      | derived on every build from the          |          | strap offset and tap boxes of section  | (tests/cases/moved_tap.tcl and     |
 |      | synthesized cell area at 52% and from    |          | 9.5 are settings that the flow builds  | moved_macro.tcl fail). Runs r21,   |
-|      | the core width, and the floorplan check  |          | from, and the floorplan check holds    | r26 and r27: check-floorplan 11 of |
-|      | allowed 3 points of utilization and      |          | the placed database to them exactly.   | 11.                                |
+|      | the core width, and the floorplan check  |          | from, and the floorplan check holds    | r26, r27 and r29: check-floorplan  |
+|      | allowed 3 points of utilization and      |          | the placed database to them exactly.   | 11 of 11.                          |
 |      | checked only the taps' order. Another    |          |                                        |                                    |
 |      | synthesis, a LANES change or an ECO      |          |                                        |                                    |
 |      | could move the die and every tap by up   |          |                                        |                                    |
@@ -221,49 +221,58 @@ of the Voice array specification, section 8.4.
 | C2   | Only the refill and decoder regions were | high     | Each macro's read and falling-edge     | Run r18: every read register       |
 |      | held, so the timing-driven placer drew   |          | input registers are placed in rows at  | within 31 um of its pin. Run r21:  |
 |      | macro read registers up to 1.6 mm from   |          | its pin edge after the first           | 10 signal nets over 300 fF (worst  |
-|      | their macros (r12), with nets up to 502  |          | placement, before the chains are       | 326 fF). Runs r26 and r27, with    |
-|      | fF at sign-off (r15), and setup closed   |          | stitched, and held through the timing- | the eco stage's limit step:        |
+|      | their macros (r12), with nets up to 502  |          | placement, before the chains are       | 326 fF). Runs r26, r27 and r29,    |
+|      | fF at sign-off (r15), and setup closed   |          | stitched, and held through the timing- | with the eco stage's limit step:   |
 |      | only because every macro was clocked     |          | driven placement (section 9.4). The    | electrical 28 of 28.               |
 |      | early.                                   |          | macro clock pins still move up their   |                                    |
 |      |                                          |          | branch to their earliest read          |                                    |
 |      |                                          |          | register.                              |                                    |
 +------+------------------------------------------+----------+----------------------------------------+------------------------------------+
 | C3   | In r15 core_clk arrived over 1.84 ns at  | high     | Each clock gate drives one             | Run r21: port registers 0.429 ns,  |
-|      | slow, port registers stood up to 0.662   |          | sg13g2_buf_8 beside it, the port       | 5 clock pins at 174 ps. Release    |
-|      | ns from the mean and 49 clock pins       |          | registers of each gate are balanced as | run r27: clocks 21 of 21. The      |
+|      | slow, port registers stood up to 0.662   |          | sg13g2_buf_8 beside it, the port       | 5 clock pins at 174 ps. Runs r27   |
+|      | ns from the mean and 49 clock pins       |          | registers of each gate are balanced as | and r29: clocks 21 of 21. The      |
 |      | reached 283 ps of slew at typical. The   |          | a group with delay buffers ahead of    | sinks of core_clk still spread     |
-|      | slew repair skipped the clock gates'     |          | the gate, leaf slew is built to 0.14   | over 1.47 ns at slow (r27), above  |
+|      | slew repair skipped the clock gates'     |          | the gate, leaf slew is built to 0.14   | over 1.47 ns at slow (r29), above  |
 |      | nets and the port step could not delay   |          | ns at slow, and the eco stage splits   | the 0.5 ns aim; open as an aim.    |
 |      | early branches.                          |          | routed leaves over 0.18 ns at slow     |                                    |
 |      |                                          |          | (section 9.6). The tree has no trunk   |                                    |
 |      |                                          |          | of its own.                            |                                    |
 +------+------------------------------------------+----------+----------------------------------------+------------------------------------+
-| C4   | Static drop had no margin: BIST at 1.25  | high     | Three stacks a strap and TopMetal1     | make check-load-case-ir on r27     |
-|      | times dropped 1.99% on the gate-level    |          | straps 34 um across, drawn in two      | with the wire capacitance counted: |
-|      | activity, and with the RTL activity      |          | parts after r21 failed Slt.c.TM1       | every judged source passes         |
-|      | propagated by OpenSTA a Metal1 rail      |          | (section 10.1). The tap positions stay | (gate-level BIST 1.69%, 48.5%;     |
-|      | reached 107.6% of the DC limit (r14).    |          | frozen. Stacks at the rail ends beside | timed workload 1.33%, 47.4%;       |
-|      |                                          |          | macro halos were tried in r28 and not  | propagated BIST 1.73%, 51.1%); the |
-|      |                                          |          | adopted. The workload is judged on a   | propagated workload, not judged,   |
-|      |                                          |          | frame simulated with cell delays,      | reads 3.34% and 106.2%. r27's own  |
-|      |                                          |          | which shows the propagated source      | run of the earlier check failed.   |
-|      |                                          |          | about four times too high on the       | Open until a make signoff with     |
-|      |                                          |          | failing rails (section 10.3).          | this check (signoff/pending).      |
+| C4   | Static drop had no margin: BIST at 1.25  | high     | Three stacks a strap and TopMetal1     | make check-load-case-ir in the     |
+|      | times dropped 1.99% on the gate-level    |          | straps 34 um across, drawn in two      | closing run r29, with the wire     |
+|      | activity, and with the RTL activity      |          | parts after r21 failed Slt.c.TM1       | capacitance counted: every judged  |
+|      | propagated by OpenSTA a Metal1 rail      |          | (section 10.1). The tap positions stay | source passes (gate-level BIST     |
+|      | reached 107.6% of the DC limit (r14).    |          | frozen. Stacks at the rail ends beside | 1.69%, 48.5%; timed workload       |
+|      |                                          |          | macro halos were tried in r28 and not  | 1.33%, 47.4%, equal to the RTL run |
+|      |                                          |          | adopted. The workload is judged on a   | in every cycle; propagated BIST    |
+|      |                                          |          | frame simulated with cell delays,      | 1.73%, 51.1%); the propagated      |
+|      |                                          |          | which shows the propagated source      | workload, not judged, reads 3.34%  |
+|      |                                          |          | about four times too high on the       | and 106.2%. make                   |
+|      |                                          |          | failing rails (section 10.3).          | test-check-load-case-ir fails a    |
+|      |                                          |          |                                        | one-tap grid on every judged       |
+|      |                                          |          |                                        | source, and make                   |
+|      |                                          |          |                                        | test-check-load-case-ir-replay     |
+|      |                                          |          |                                        | fails a good grid on a flipped     |
+|      |                                          |          |                                        | replay output alone.               |
+|      |                                          |          |                                        | signoff/pending is empty.          |
 +------+------------------------------------------+----------+----------------------------------------+------------------------------------+
 | C5   | The DRC repair rerouted one net by name, | medium   | After the eco route KLayout checks     | The check found r15's M2.b notch   |
-|      | which holds for one netlist only.        |          | Metal2 to Metal5 against the kit's     | on its own. Runs r21, r26 and r27: |
-|      |                                          |          | Mn.b rule, and the nets at its markers | no marker, and sign-off's drc has  |
-|      |                                          |          | are routed again, at most twice; the   | no Mn.b fault.                     |
+|      | which holds for one netlist only.        |          | Metal2 to Metal5 against the kit's     | on its own. Runs r21, r26, r27 and |
+|      |                                          |          | Mn.b rule, and the nets at its markers | r29: no marker, and sign-off's drc |
+|      |                                          |          | are routed again, at most twice; the   | has no Mn.b fault.                 |
 |      |                                          |          | stage fails if markers remain.         |                                    |
 +------+------------------------------------------+----------+----------------------------------------+------------------------------------+
 | C6   | The workload set damping 0 on even       | medium   | Damping 0 on every channel (section    | Bench test=workload: 512 voices,   |
 |      | channels only, so not every filter was   |          | 10.3).                                 | slot latency 24, 2,088 cycles to   |
-|      | at maximum resonance.                    |          |                                        | the last beat; sign-off power on   |
-|      |                                          |          |                                        | r27: 84.8 mW.                      |
+|      | at maximum resonance.                    |          |                                        | the last beat; sign-off power in   |
+|      |                                          |          |                                        | r29: 84.8 mW.                      |
 +------+------------------------------------------+----------+----------------------------------------+------------------------------------+
-| C7   | The figures of the README came from      | medium   | Every figure of the README and the run | Release run r27 (commit 11673db)   |
+| C7   | The figures of the README came from      | medium   | Every figure of the README and the run | Closing run r29 (commit c31aec8)   |
 |      | several databases (views and own checks  |          | record comes from one make signoff of  | in a fresh clone, which repeated   |
-|      | from r15, the DRC fix from r16).         |          | one commit.                            | r26 exactly. Every figure of the   |
-|      |                                          |          |                                        | README names it, or an earlier run |
-|      |                                          |          |                                        | where it says so.                  |
+|      | from r15, the DRC fix from r16).         |          | one commit.                            | the release run r27 exactly, with  |
+|      |                                          |          |                                        | SIGNOFF PASS, every own check      |
+|      |                                          |          |                                        | passing and signoff/pending empty. |
+|      |                                          |          |                                        | Every figure of the README names   |
+|      |                                          |          |                                        | it, or an earlier run where it     |
+|      |                                          |          |                                        | says so.                           |
 +------+------------------------------------------+----------+----------------------------------------+------------------------------------+

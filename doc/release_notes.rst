@@ -17,11 +17,11 @@ final database against the release bars. The verdicts are listed below.
    * - Run
      - Verdict
    * - ``make signoff``, sign-off
-     - SIGNOFF PASS: 29 checks passed; lock, frozen, levels and faults not
+     - SIGNOFF PASS: 30 checks passed; lock, frozen, levels and faults not
        applicable
    * - ``signoff --release``
-     - SIGNOFF PASS: 30 checks passed (the goals included); lock, frozen,
-       levels and faults not applicable
+     - SIGNOFF PASS: 30 checks passed at the release bars (nothing open, the
+       extra bench not counted); lock, frozen, levels and faults not applicable
    * - ``make signoff``, own checks
      - floorplan, scan shift, scan capture, four-state, clock report,
        TopMetal2, BIST netlist, views and trial top pass; the load case
@@ -161,3 +161,17 @@ that the tree, which has no trunk, does not reach.
 
 The known weaknesses are listed in the README and in the integration notes,
 section 9.
+
+5 After the release
+===================
+
+Run r29 is ``make signoff`` of commit c31aec8 in a fresh clone with an empty
+HOME and an empty build folder. That commit changes no file that the flow
+reads, and r29 repeated r27's database: the final netlist is identical, and
+so is every sign-off figure. Its sign-off and ``signoff --release`` both
+ended SIGNOFF PASS with 30 checks passed, and every own check passed,
+the present load-case check included (every judged source passes, with the
+figures of section 3). ``signoff/pending`` is empty since r29, so the
+load-case item is closed; the propagated workload is still reported, not
+judged, and exceeds both limits (3.34% and 106.2%). The core clock's 0.5 ns
+spread aim stays open. The record is ``runs/r29_closing_run.rst``.

@@ -1421,7 +1421,9 @@ March C- of ``test=bist``). One frame of the workload, 2,448 cycles from the
 start of the window, is also simulated on the final netlist with typical cell
 delays from an SDF written on the same parasitics. Its inputs are the RTL run's
 port values, applied at every falling edge, and its outputs must equal the RTL
-run's in every cycle, or the check fails. Macro power comes from the accesses
+run's in every cycle, or the check fails (``make
+test-check-load-case-ir-replay`` shows it failing on one flipped output on a
+grid that passes). Macro power comes from the accesses
 counted in the runs, and the rest from OpenSTA at the typical corner with
 extracted parasitics. Each standard cell is joined to its rail at one node, and
 the grid is solved from the five taps a rail only.
@@ -1445,8 +1447,8 @@ writes a results page with the worst straps, rails and vias, the tap currents
 and a drop map of each rail (page "Load case drop and current density" in the
 runs folder).
 
-The results on the final database of run r27 at 1.25 times each case's power
-are listed below.
+The results of the closing run r29 at 1.25 times each case's power are listed
+below; the same check gives the same figures on the database of run r27.
 
 ==========  ==============  ========  ==========  ==========  =====================  ==========
 Case        Activity        Power     Drop VDD    Drop VSS    Worst current density  Result

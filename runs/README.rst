@@ -228,3 +228,12 @@ the sign-off record is ``signoff.csv`` (the figures of r21).
      - 0
      - 0
      - 3,157.4 x 1,976.9
+   * - r29_closing_run
+     - 30ded86
+     - make signoff, clean clone, and signoff --release (closing run)
+     - +0.063
+     - 0.000
+     - +0.007 (shift, fast)
+     - 0
+     - 0
+     - 3,157.4 x 1,976.9

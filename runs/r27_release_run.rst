@@ -21,8 +21,9 @@ run's own sign-off.
 2 Sign-off
 ==========
 
-Both sign-off runs ended SIGNOFF PASS with 30 checks passed. The release bars
-add the goals (5 of 5) to the checks of a normal run::
+Both sign-off runs ended SIGNOFF PASS with the same 30 checks passed, the
+goals (5 of 5) among them. At the release bars nothing may be open and the
+extra bench does not count::
 
    PASS  rebuilt      7 of 7 items passed
    PASS  slack        57 of 57 items passed

@@ -10,20 +10,17 @@ the host loads state and coefficients over AXI4-Lite. The block is one flat
 hard macro in IHP SG13G2 at 117.5 MHz, with 14 `RM_IHPSG13_1P_512x64_c2_bm_bist`
 macros, full scan and memory BIST.
 
-![Voice array as routed, run r27: cache macros in two pair rows, state and coefficient macros in the south row, the refill logic in the west strip and the decoder, directory and mix accumulators in the east column](runs/layout.png)
+![Voice array as routed, run r29 (the same layout as the release run r27): cache macros in two pair rows, state and coefficient macros in the south row, the refill logic in the west strip and the decoder, directory and mix accumulators in the east column](runs/layout.png)
 
 `make signoff` rebuilds the block from a clean checkout to a routed GDS and
 runs the whole `signoff` run and every own check. Release 1.0 is commit
-11673db, built by run r27 (`make signoff` in a fresh clone with an empty HOME
-and an empty build folder). Its sign-off ended **SIGNOFF PASS**, and
-`signoff run signoff/voice_array.toml --release` on the same build folder
-ended **SIGNOFF PASS** as well (30 checks passed; lock, frozen, levels and
-faults not applicable). The release run's own load-case check failed the
-workload on the RTL register activity propagated by OpenSTA, so its `make
-signoff` exited with status 2 after SIGNOFF PASS. The check now judges the
-workload on a frame simulated with cell delays instead, and on r27's
-database every judged source passes; until a `make signoff` of a commit with
-it has run, the item stays in `signoff/pending`. The release notes are
+11673db, built by run r27. The closing run is r29, `make signoff` of commit
+c31aec8 in a fresh clone with an empty HOME and an empty build folder: its
+sign-off ended **SIGNOFF PASS** (30 checks passed; lock, frozen, levels and
+faults not applicable), `signoff run signoff/voice_array.toml --release` on
+the same build folder ended **SIGNOFF PASS** as well, every own check passed,
+and `signoff/pending` is empty (`runs/r29_closing_run.rst`). r29 repeated
+r27's database exactly, so the released views stand. The release notes are
 `doc/release_notes.rst`. The RTL is frozen (below).
 
 ## Release 1.0
@@ -55,46 +52,49 @@ activity (specification, section 10.3). The release notes and integration
 notes carry the release run's figures, and a trial of stacks at the rail ends
 beside macro halos (r28) is recorded but not adopted (Status, below). The
 scan shift and BIST simulations also run on r27's final netlist with the slow
-and the fast cell delays, and both pass at each corner.
+and the fast cell delays, and both pass at each corner. The closing run r29,
+`make signoff` of commit c31aec8 with all of these checks, repeated r27's
+database and passed every one of them.
 
 ## Targets and results
 
 Each figure names the run it comes from. Timing is `signoff`'s, with
 extracted parasitics at the slow (1.08 V, 125 C) and fast corners and 5% OCV,
-unless the row says otherwise. Run r27 is the release run, `make signoff` of
-commit 11673db in a fresh clone with an empty HOME and an empty build folder,
-followed by `signoff --release` on its build (`runs/r27_release_run.rst`). It
-repeated r26 (commit 3824726, `runs/r26_closing_run.rst`) exactly; r21 is
-`make signoff` of commit 669110e (`runs/r21_closing_attempt.rst`).
+unless the row says otherwise. Run r29 is the closing run, `make signoff` of
+commit c31aec8 in a fresh clone with an empty HOME and an empty build folder,
+followed by `signoff --release` on its build (`runs/r29_closing_run.rst`). It
+repeated the release run r27 (commit 11673db, `runs/r27_release_run.rst`)
+exactly, and r27 repeated r26 (commit 3824726, `runs/r26_closing_run.rst`);
+r21 is `make signoff` of commit 669110e (`runs/r21_closing_attempt.rst`).
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Voices a frame | 512 | 512 | bench `test=workload`, sign-off of r27 |
+| Voices a frame | 512 | 512 | bench `test=workload`, sign-off of r29 |
 | Slot latency, state read to mix accumulate | at most 28 cycles | 24 | same run |
 | Strobe to last mix beat | at most 2,100 cycles | 2,088 | same run |
-| Bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 14 of 14 bench items; at the release, by the design's bench alone, 99.7% lines, 99.3% branches, 29 of 30 and 20 of 20 mutants; with the probed bench 100% lines, 99.7% branches and 30 of 30 mutants | r27, `--release` and sign-off |
-| Netlist simulation | the bench on the synthesized and final netlists | 20 of 20 runs pass | r27 |
-| Equivalence, RTL match | proved | equiv passes; rtl passes (10,924 registers, 140 outputs) | r27 |
-| Core clock, setup at slow with 5% OCV | 8.51 ns, WNS >= 0 | +0.063 ns (func and bist) | r27 |
-| Hold at slow and fast | >= 0 | +0.007 ns (shift, fast); func and bist +0.107 ns (fast) | r27 |
-| Clocks | port registers within 0.5 ns of the mean; clock-pin slew 150 ps at typical | pass: port registers 0.438 ns (core_clk) and 0.083 ns (ctrl_clk) from the mean at slow, worst clock-pin slew 114 ps at typical; the core clock's sinks spread from 2.310 to 3.781 ns at slow (1.47 ns) and the worst clock-pin slew is 0.420 ns at slow (`make report-clock-tree`) | r27 |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass (28 of 28 items) | r27 |
-| Port budgets and constraints | 4.7, 3.4 and 8.5 ns | sdc, constrained and exceptions pass | r27 |
-| Crossings, structure | listed schemes; no unlisted latch, constant or unread port | pass | r27 |
-| Utilization | 52% at start | 51.9% after floorplan, 53.1% placed, 55.3% routed | r27 |
-| Outline | 1.6:1 | core 3,157.44 x 1,976.94 um (frozen) | r27, floorplan check |
-| Size | planned 32,000 instances; bar 64,000 | 52,402 cells after synthesis without buffers and ties (size passes) | r27 |
-| Global-route overflow | 0 | 0 (30.55% of the resources); the heat map is `runs/congestion.png` | r27 (the same global route as r21 and r26) |
-| Routing, antennas | clean | pass (routing, antenna) | r27 |
-| DRC, LVS | clean | lvs and drc pass (0 markers); the command does not check density | r27 |
-| Power and static IR drop, workload | 1.6% at 1 x | 84.8 mW from the gate-level workload, every filter at maximum resonance; ir passes (0.37% VDD, 0.29% VSS) | r27 |
-| Static IR drop, both load cases | 2% at 1.25 x | pass on every judged source: gate-level workload 0.93% and BIST 1.69%, timed netlist workload (one frame) 1.33%, propagated RTL BIST 1.73% (all VDD); not judged: propagated RTL workload 3.34% (VDD) and 2.07% (VSS) | `make check-load-case-ir` of the present commit on r27's final database, after the release (`runs/load_case_ir.rst`; specification, section 10.3); the release run's own check, which judged the propagated workload and counted no wire capacitance, failed it at 3.04% |
-| Electromigration | under 70% of DC limit at 1.25 x | pass on every judged source: 51.1% (Metal5 band, BIST, propagated RTL), gate-level 48.5%, timed workload 47.4%; not judged: propagated RTL workload 106.2% and 101.1% (Metal1 rails); with every pin rectangle of a cell linked to its pin node, which the check prints but does not judge, a Metal1 rail reads 93.1% (BIST, gate-level) and 95.1% (BIST, propagated RTL) | same check |
-| Scan, four-state, BIST on the final netlist | chains intact; no unknown control output; BIST passes | 8 chains intact; no unknown control output in 411 edges; bist_fail 0 and BIST_FAIL_MAP 0 on 14 macros (zero-delay) | own checks in r27 |
-| Scan shift and BIST with cell delays | as at zero delay, no unknown output | slow and fast: 8 chains intact at the zero-delay latencies (1,340 and 1,339 cycles, 2,048 or 2,049 bits a chain), no unknown at `scan_out`; `bist_done` 5,128 cycles after `bist_start` as at zero delay, bist_fail 0, BIST_FAIL_MAP 0, 2,560 BIST writes and 2,560 reads on each of the 14 macros | `make check-scan-timed` and `make check-bist-netlist-timed` with CORNER=slow and fast on r27's database, after the release; mean SDF delay per cell output pin, no interconnect delay and no setup or hold check, so this is not a timing result |
-| Scan capture on the final netlist | every captured bit equal to the RTL clocked once from the same state | 21,418 of 21,418 bits equal (2 patterns; the 15 flops of recoded state registers held at reset and not compared), zero-delay | `make check-scan-capture` in r27 |
-| Hand-off views | LEF with taps, Liberty per corner, netlist, SPEF, SDC | built and committed in `views/`; sign-off's comparison passes (7 of 7); check-views passes, and the trial top's port timing is within 0.079 ns (slow) and 0.058 ns (fast) of flat timing | r27 (sign-off's rebuilt check and the own checks) |
-| TopMetal2 | nothing drawn | no shape | `make check-topmetal2` in r27 |
+| Bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 14 of 14 bench items; at the release bars, by the design's bench alone, 99.7% lines, 99.3% branches, 29 of 30 and 20 of 20 mutants; with the probed bench 100% lines, 99.7% branches and 30 of 30 mutants | r29, `--release` and sign-off |
+| Netlist simulation | the bench on the synthesized and final netlists | 20 of 20 runs pass | r29 |
+| Equivalence, RTL match | proved | equiv passes; rtl passes (10,924 registers, 140 outputs) | r29 |
+| Core clock, setup at slow with 5% OCV | 8.51 ns, WNS >= 0 | +0.063 ns (func and bist) | r29 |
+| Hold at slow and fast | >= 0 | +0.007 ns (shift, fast); func and bist +0.107 ns (fast) | r29 |
+| Clocks | port registers within 0.5 ns of the mean; clock-pin slew 150 ps at typical | pass: port registers 0.438 ns (core_clk) and 0.083 ns (ctrl_clk) from the mean at slow, worst clock-pin slew 114 ps at typical; the core clock's sinks spread from 2.310 to 3.781 ns at slow (1.47 ns) and the worst clock-pin slew is 0.420 ns at slow (`make report-clock-tree`) | r29 |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass (28 of 28 items) | r29 |
+| Port budgets and constraints | 4.7, 3.4 and 8.5 ns | sdc, constrained and exceptions pass | r29 |
+| Crossings, structure | listed schemes; no unlisted latch, constant or unread port | pass | r29 |
+| Utilization | 52% at start | 51.9% after floorplan, 53.1% placed, 55.3% routed | r29 |
+| Outline | 1.6:1 | core 3,157.44 x 1,976.94 um (frozen) | r29, floorplan check |
+| Size | planned 32,000 instances; bar 64,000 | 52,402 cells after synthesis without buffers and ties (size passes) | r29 |
+| Global-route overflow | 0 | 0 (30.55% of the resources); the heat map is `runs/congestion.png` | r29 (the same global route as r21, r26 and r27) |
+| Routing, antennas | clean | pass (routing, antenna) | r29 |
+| DRC, LVS | clean | lvs and drc pass (0 markers); the command does not check density | r29 |
+| Power and static IR drop, workload | 1.6% at 1 x | 84.8 mW from the gate-level workload, every filter at maximum resonance; ir passes (0.37% VDD, 0.29% VSS) | r29 |
+| Static IR drop, both load cases | 2% at 1.25 x | pass on every judged source: gate-level workload 0.93% and BIST 1.69%, timed netlist workload (one frame, equal to the RTL run in every cycle) 1.33%, propagated RTL BIST 1.73% (all VDD); not judged: propagated RTL workload 3.34% (VDD) and 2.07% (VSS) | `make check-load-case-ir` in r29 (`runs/load_case_ir.rst`; specification, section 10.3); the release run r27's own check, which judged the propagated workload and counted no wire capacitance, failed it at 3.04% |
+| Electromigration | under 70% of DC limit at 1.25 x | pass on every judged source: 51.1% (Metal5 band, BIST, propagated RTL), gate-level 48.5%, timed workload 47.4%; not judged: propagated RTL workload 106.2% and 101.1% (Metal1 rails); with every pin rectangle of a cell linked to its pin node, which the check prints but does not judge, a Metal1 rail reads 93.1% (BIST, gate-level) and 95.1% (BIST, propagated RTL) | same check in r29 |
+| Scan, four-state, BIST on the final netlist | chains intact; no unknown control output; BIST passes | 8 chains intact; no unknown control output in 411 edges; bist_fail 0 and BIST_FAIL_MAP 0 on 14 macros (zero-delay) | own checks in r29 |
+| Scan shift and BIST with cell delays | as at zero delay, no unknown output | slow and fast: 8 chains intact at the zero-delay latencies (1,340 and 1,339 cycles, 2,048 or 2,049 bits a chain), no unknown at `scan_out`; `bist_done` 5,128 cycles after `bist_start` as at zero delay, bist_fail 0, BIST_FAIL_MAP 0, 2,560 BIST writes and 2,560 reads on each of the 14 macros | `make check-scan-timed` and `make check-bist-netlist-timed` with CORNER=slow and fast in r29; mean SDF delay per cell output pin, no interconnect delay and no setup or hold check, so this is not a timing result |
+| Scan capture on the final netlist | every captured bit equal to the RTL clocked once from the same state | 21,418 of 21,418 bits equal (2 patterns; the 15 flops of recoded state registers held at reset and not compared), zero-delay | `make check-scan-capture` in r29 |
+| Hand-off views | LEF with taps, Liberty per corner, netlist, SPEF, SDC | built and committed in `views/`; sign-off's comparison passes (7 of 7); check-views passes, and the trial top's port timing is within 0.079 ns (slow) and 0.058 ns (fast) of flat timing | r29 (sign-off's rebuilt check and the own checks) |
+| TopMetal2 | nothing drawn | no shape | `make check-topmetal2` in r29 |
 
 ## RTL freeze
 
@@ -116,30 +116,27 @@ a review finding or a failing test.
 
 ## Status
 
-Release 1.0 (above) closes everything but the two items below. The commits
-after it change no file that the flow reads, so `make signoff` of the
-present commit rebuilds r27's database.
+Closed: every target above, by run r29 (`make signoff` of commit c31aec8),
+with SIGNOFF PASS, every own check passing and `signoff/pending` empty. The
+load case, the last open item after the release, is closed at its cause and
+by the judged sources: the check now reads the extracted wire capacitance,
+and it judges the workload on one frame of the final netlist simulated with
+typical cell delays, which matches the RTL run in every cycle, in place of
+the RTL register activity propagated by OpenSTA. That frame shows the
+propagated toggles about four times too high on the failing rails
+(`runs/r26_workload_activity.rst`, specification, section 10.3). The
+propagated workload is still reported and exceeds both limits (3.34% and
+106.2%, r29); four attempts on the grid and the source are recorded
+(`runs/r21_workload_activity.rst`, `runs/r26_workload_activity.rst`,
+`runs/r26_row_end_stacks.rst`): the grid of run r09, three stacks a strap,
+the timed frame, and stacks at the rail ends beside the macro halos (trial
+run r28: 2.16% and 100.7% on the propagated workload, and sign-off missed
+setup by 0.048 ns and hold by 0.016 ns, so the flow does not draw them).
 
-Open:
-
-- The load case. The release run's check failed the workload on the RTL
-  register activity propagated by OpenSTA. Four different attempts on the
-  grid and the source are recorded (`runs/r21_workload_activity.rst`,
-  `runs/r26_workload_activity.rst`, `runs/r26_row_end_stacks.rst`): the
-  grid of run r09, the grid with three stacks a strap, a timed simulation
-  of one frame, and stacks at the rail ends beside the macro halos (trial
-  run r28: the propagated workload still drops 2.16% on VDD and 2.06% on
-  VSS with rails at 89.0% and 100.7%, and sign-off missed setup by 0.048 ns
-  and hold by 0.016 ns, so the flow does not draw them). The timed frame
-  matches the RTL run in every cycle and shows the propagated toggles about
-  four times too high on the failing rails, so the check now judges the
-  workload on it. On r27's database every judged source passes (timed
-  workload 1.33% and 47.4%), and the propagated workload, reported and not
-  judged, reads 3.34% and 106.2%. No `make signoff` of a commit with this
-  check has run yet, so `signoff/pending` keeps the row.
-- The core clock's sinks spread over 1.47 ns at slow (r27). Only the port
-  registers and the clock-pin slew have limits, and both pass; a spread of
-  0.5 ns, which a trunk along the channels would need, is not reached.
+Open as an aim: the core clock's sinks spread over 1.47 ns at slow (r29).
+Only the port registers and the clock-pin slew have limits, and both pass;
+a spread of 0.5 ns, which a trunk along the channels would need, is not
+reached.
 
 ## Other lane counts
 
@@ -171,10 +168,10 @@ These were found by the runs or by reading, and are not yet answered.
 - Setup margin rests on the eco stage's sizing to 0.05 ns. Before it, the
   routed database read -0.452 ns on the flow constraints (r21), and the
   macro reads remain the longest paths (6.8 ns access at slow).
-- The core clock's sinks arrive over 1.47 ns at slow (r27, own clock
+- The core clock's sinks arrive over 1.47 ns at slow (r29, own clock
   report; sign-off's clock_skew_ns 1.40 ns). The tree has no trunk of its
   own; the port registers are balanced by clock gate and pass their 0.5 ns
-  limit with 0.06 ns to spare (0.438 ns, r27).
+  limit with 0.06 ns to spare (0.438 ns, r29).
 - The eco stage mends limit faults by script (a buffer for the far loads of
   an overloaded net, the next drive strength for a slow driver, a split of a
   slow clock leaf) because repair_design stops on the routed database with
@@ -182,7 +179,7 @@ These were found by the runs or by reading, and are not yet answered.
 - The detailed router reports no violation where the kit's deck finds a
   notch (a 5 nm jog on Metal2 in r15). The eco stage checks Metal2 to Metal5
   against the kit's space rule with KLayout and routes the nets at its
-  markers again (no marker in r21, r26 and r27).
+  markers again (no marker in r21, r26, r27 and r29).
 - The load-case check judges the workload on the gate-level activity and on
   one frame of 2,448 cycles simulated on the final netlist with typical cell
   delays, and BIST on the gate-level and the propagated RTL activity. The
@@ -190,20 +187,23 @@ These were found by the runs or by reading, and are not yet answered.
   output pin takes the mean delay of its arcs, which is inertial and filters
   shorter pulses, and the interconnect delays are left out. Only the ports
   are compared with the RTL run, and no BIST frame is timed. The propagated
-  workload, not judged, still reads 3.34% and 106.2% (r27) on a dead-end VDD
+  workload, not judged, still reads 3.34% and 106.2% (r29) on a dead-end VDD
   rail beside the coefficient macro, fed from one stack 66 um away. Until
   after the release the check took no wire capacitance, because the
   extraction never reached the timer, so the release run's own load-case
   figures were low (workload 3.04% and 99.1% on the propagated activity).
-  The check now takes about 70 minutes at 2 threads, 40 of them for the
-  timed frame (r27's database).
+  The check took 85 minutes at 3 threads in r29, 46 of them for the timed
+  frame. Its test on a good grid with one flipped output in the timed
+  replay (`make test-check-load-case-ir-replay`, r27's database) failed on
+  the replay alone, as it must.
 - The load-case check judges a grid in which each standard cell joins its
   rail at one node. Its second solve, with every pin rectangle of a cell
   linked to the pin node, is printed and not judged, and reads 93.1% of the
-  DC limit in a Metal1 rail for BIST on the gate-level activity (r27 with
-  the wire capacitance), above the 70% target.
+  DC limit in a Metal1 rail for BIST on the gate-level activity (r29), above
+  the 70% target.
 - In the load-case analysis the five taps of a rail carry 1.41 (BIST) to
-  1.54 (workload) times the load's power over the supply voltage (r27). The
+  1.54 (workload) times the load's power over the supply voltage (r27's
+  database). The
   current model of the grid solve has not been reconciled with the power
   figures, so drop, current density and tap currents are upper estimates.
 - A clock-gate enable stuck at 1 on the prefetch decision register changes
@@ -293,10 +293,11 @@ These were found by the runs or by reading, and are not yet answered.
 | `make signoff` | rebuilds every stage as needed, then the whole `signoff` run, the hand-off views and every own check on the final database |
 | `make views` | the hand-off views in `build/flow/views/`: abstract LEF with the supply taps, Liberty models at slow, typical and fast, netlist, SPEF per corner, SDC per mode and the GDS |
 | `make timing`, `density`, `image`, `cts-timing`, `final-timing`, `final-image`, `congestion-image` | reports and pictures by stage; the congestion picture is the GUI's routing heat map of the global-route database, from blue (empty) to red (full), where the macros read full because they block Metal1 to Metal4 |
-| `make check-scan`, `check-scan-capture`, `check-four-state`, `check-bist-netlist`, `check-load-case-ir`, `report-clock-tree`, `check-topmetal2`, `check-views`, `check-views-top` | the own checks (each has a `test-` target that shows it failing on a bad input); these netlist simulations are zero-delay, except one workload frame of `check-load-case-ir` with typical cell delays; `check-views-top` places the block from its abstract in a trial top and compares the model's port timing with flat timing |
+| `make check-scan`, `check-scan-capture`, `check-four-state`, `check-bist-netlist`, `check-load-case-ir`, `report-clock-tree`, `check-topmetal2`, `check-views`, `check-views-top` | the own checks (each has a `test-` target that shows it failing on a bad input; `test-check-load-case-ir-replay` also fails a passing grid on one flipped output of the timed replay); these netlist simulations are zero-delay, except one workload frame of `check-load-case-ir` with typical cell delays; `check-views-top` places the block from its abstract in a trial top and compares the model's port timing with flat timing |
 | `make check-scan-timed`, `check-bist-netlist-timed` with `CORNER=slow` or `CORNER=fast` | scan shift and BIST on the final netlist with that corner's mean SDF delay on every cell output pin (no interconnect delay, no setup or hold check), in Icarus; the BIST run must repeat the zero-delay run's cycle counts; `TIMED_DB` names another final database, and each has a `test-` target with its bad inputs |
 | `make check-views-repeat`, `update-views`, `integration-tables` | a second build of the views from the same database compared byte for byte; the built abstract, models and constraints copied into `views/` for a release; the pin map and port tables of the integration notes written from `views/`, and their weakness list from this README |
 | `make release-manifest RELEASE_BUILD=... RELEASE_RUN=... RELEASE_COMMIT=...` | the deliverables of a release run with size and SHA-256 (`doc/release_manifest.rst`); it fails unless the run's sign-off report and its `--release` report (`build/flow/signoff_release`) are both there |
+| `make worst-paths WORST_PATHS_RUN=...` | the three worst setup and hold paths of each mode and corner from sign-off's timing reports, as `runs/worst_paths.rst` (r29's is committed); it fails on a missing report or an unread path |
 | `signoff run signoff/voice_array.toml --only coverage -D faults=FILE` (or `-D probes=FILE`) | the probed bench with a failing case from `tests/cases/` in place of its fault or probe file; the runs that the case touches must fail |
 | `make check-lanes`, `test-bench-faults` | the bench at 3, 5 and 6 lanes, and the planted RTL faults that it must catch (`tests/cases/*.patch`) |
 | `make model`, `test-model` | the Murphi models, and the planted protocol errors in `tests/cases/` that each must make its model fail (need the Debian package `rumur`; outside CI) |
