@@ -20,7 +20,9 @@ sign-off ended **SIGNOFF PASS** (30 checks passed; lock, frozen, levels and
 faults not applicable), `signoff run signoff/voice_array.toml --release` on
 the same build folder ended **SIGNOFF PASS** as well, every own check passed,
 and `signoff/pending` is empty (`runs/r29_closing_run.rst`). r29 repeated
-r27's database exactly, so the released views stand. The release notes are
+r27's database exactly, so the released views stand. The commits after c31aec8
+add a test target of the load-case check, the worst-paths page and its
+generator, and documents; no recipe that `make signoff` runs has changed. The release notes are
 `doc/release_notes.rst`. The RTL is frozen (below).
 
 ## Release 1.0
