@@ -120,8 +120,8 @@ a review finding or a failing test.
 
 Closed: every target above, by run r29 (`make signoff` of commit c31aec8),
 with SIGNOFF PASS, every own check passing and `signoff/pending` empty. The
-load case, the last open item after the release, is closed at its cause and
-by the judged sources: the check now reads the extracted wire capacitance,
+load case, the last open item after the release, passes on every judged
+source, and a run shows why the propagated workload is not judged: the check now reads the extracted wire capacitance,
 and it judges the workload on one frame of the final netlist simulated with
 typical cell delays, which matches the RTL run in every cycle, in place of
 the RTL register activity propagated by OpenSTA. That frame shows the
