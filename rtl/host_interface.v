@@ -8,6 +8,7 @@ module host_interface #(
     // control clock domain
     input  wire        ctrl_clk,
     input  wire        ctrl_reset_n,
+    input  wire        ctrl_port_reset_n,
     input  wire        scan_en,
 
     input  wire [15:0] s_axil_awaddr,
@@ -19,7 +20,7 @@ module host_interface #(
     input  wire        s_axil_wvalid,
     output reg         s_axil_wready,
     output wire [1:0]  s_axil_bresp,
-    output reg         s_axil_bvalid,
+    output wire        s_axil_bvalid,
     input  wire        s_axil_bready,
     input  wire [15:0] s_axil_araddr,
     input  wire [2:0]  s_axil_arprot,
@@ -27,7 +28,7 @@ module host_interface #(
     output reg         s_axil_arready,
     output reg  [31:0] s_axil_rdata,
     output wire [1:0]  s_axil_rresp,
-    output reg         s_axil_rvalid,
+    output wire        s_axil_rvalid,
     input  wire        s_axil_rready,
 
     output reg         run,
@@ -87,6 +88,8 @@ module host_interface #(
 
     reg [2:0] phase;
     reg       request;
+    reg       write_response;
+    reg       read_response;
     reg       response_error;
 
     // handshake and core reset state, driven by the core side
@@ -196,7 +199,7 @@ module host_interface #(
     wire write_taken = s_axil_awready & s_axil_awvalid & s_axil_wvalid;
     wire read_taken  = s_axil_arready & s_axil_arvalid;
 
-    wire response_taken = (s_axil_bvalid & s_axil_bready) | (s_axil_rvalid & s_axil_rready);
+    wire response_taken = (write_response & s_axil_bready) | (read_response & s_axil_rready);
 
     wire decode_error = register_space ? register_error : memory_error;
 
@@ -206,8 +209,8 @@ module host_interface #(
             s_axil_awready <= 1'b0;
             s_axil_wready  <= 1'b0;
             s_axil_arready <= 1'b0;
-            s_axil_bvalid  <= 1'b0;
-            s_axil_rvalid  <= 1'b0;
+            write_response <= 1'b0;
+            read_response  <= 1'b0;
             response_error <= 1'b0;
             request        <= 1'b0;
             run            <= 1'b0;
@@ -233,8 +236,8 @@ module host_interface #(
 
                 PHASE_DECODE: begin
                     if (register_space || memory_error) begin
-                        s_axil_bvalid  <= access_write;
-                        s_axil_rvalid  <= !access_write;
+                        write_response <= access_write;
+                        read_response  <= !access_write;
                         response_error <= decode_error;
                         phase          <= PHASE_RESPOND;
                         if (register_space && access_write && !register_error) begin
@@ -248,8 +251,8 @@ module host_interface #(
 
                 PHASE_WAIT_CORE: begin
                     if (!core_running || acknowledge) begin
-                        s_axil_bvalid  <= access_write;
-                        s_axil_rvalid  <= !access_write;
+                        write_response <= access_write;
+                        read_response  <= !access_write;
                         response_error <= !core_running;
                         request        <= 1'b0;
                         phase          <= PHASE_RESPOND;
@@ -258,14 +261,19 @@ module host_interface #(
 
                 default: begin
                     if (response_taken) begin
-                        s_axil_bvalid <= 1'b0;
-                        s_axil_rvalid <= 1'b0;
-                        phase         <= PHASE_IDLE;
+                        write_response <= 1'b0;
+                        read_response  <= 1'b0;
+                        phase          <= PHASE_IDLE;
                     end
                 end
             endcase
         end
     end
+
+    // The control reset asserts two edges after ctrl_rst_n is sampled low, so
+    // the pin itself masks BVALID and RVALID while it is low.
+    assign s_axil_bvalid = write_response & ctrl_port_reset_n;
+    assign s_axil_rvalid = read_response & ctrl_port_reset_n;
 
     assign s_axil_bresp = {response_error, 1'b0};
     assign s_axil_rresp = {response_error, 1'b0};

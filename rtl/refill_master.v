@@ -5,6 +5,7 @@
 module refill_master (
     input  wire         clk,
     input  wire         core_reset_n,
+    input  wire         port_reset_n,
     input  wire         scan_en,
     input  wire         slot_read,
 
@@ -23,7 +24,7 @@ module refill_master (
     output wire [7:0]   m_axi_arlen,
     output wire [2:0]   m_axi_arsize,
     output wire [1:0]   m_axi_arburst,
-    output reg          m_axi_arvalid,
+    output wire         m_axi_arvalid,
     input  wire         m_axi_arready,
     input  wire [127:0] m_axi_rdata,
     input  wire [1:0]   m_axi_rresp,
@@ -43,15 +44,21 @@ module refill_master (
     // Address channel
     // -------------------------------------------------------------------------
 
-    assign request_taken = request_valid & (~m_axi_arvalid | m_axi_arready);
+    reg address_valid;
+
+    assign request_taken = request_valid & (~address_valid | m_axi_arready);
 
     always @(posedge clk or negedge core_reset_n) begin
         if (!core_reset_n) begin
-            m_axi_arvalid <= 1'b0;
-        end else if (~m_axi_arvalid | m_axi_arready) begin
-            m_axi_arvalid <= request_valid;
+            address_valid <= 1'b0;
+        end else if (~address_valid | m_axi_arready) begin
+            address_valid <= request_valid;
         end
     end
+
+    // The core reset asserts two edges after rst_n is sampled low, so the pin
+    // itself masks ARVALID, which must be low while ARESETn is low.
+    assign m_axi_arvalid = address_valid & port_reset_n;
 
     wire address_clk;
 

@@ -285,6 +285,7 @@ module voice_array #(
     refill_master refill (
         .clk           (clk),
         .core_reset_n  (core_reset_n),
+        .port_reset_n  (rst_n),
         .scan_en       (scan_en),
         .slot_read     (slot_read),
         .request_valid (request_valid),
@@ -392,6 +393,7 @@ module voice_array #(
     ) host (
         .ctrl_clk                    (ctrl_clk),
         .ctrl_reset_n                (ctrl_reset_n),
+        .ctrl_port_reset_n           (ctrl_rst_n),
         .scan_en                     (scan_en),
         .s_axil_awaddr               (s_axil_awaddr),
         .s_axil_awprot               (s_axil_awprot),
