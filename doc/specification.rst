@@ -44,8 +44,9 @@ Module                 Function
 
 The parameter ``LANES`` (default 4) sets the number of MAC lanes and the sinc
 length T = 4 x LANES. The RTL accepts 3 to 6, and above 4 lanes a second
-coefficient macro is added. Only 3 and 4 lanes meet the full pitch range with the
-64-byte ring (section 7.6), and LANES is held at 4.
+coefficient macro is added. At 6 lanes a half of the ring is refilled in two
+steps (section 7.6). Only 3 and 4 lanes leave slack beyond the one-frame refill
+deadline, and LANES is held at 4.
 
 2 Clocks and resets
 ===================
@@ -450,7 +451,8 @@ nothing back.
 Otherwise the window starts at w = s0.pos and covers ring samples w to
 w + T - 1 modulo 40. The slot needs half A if one of those samples lies in 0 to
 19 and half B if one lies in 20 to 39. It plays if every half that it needs is
-valid, and underruns otherwise.
+valid, and underruns otherwise. At 6 lanes the rule of section 7.6 applies in
+its place.
 
 A playing slot computes the following, in this order::
 
@@ -640,7 +642,8 @@ taps 4g to 4g + 3. For L above 4, taps Lg + 4 to Lg + L - 1 sit in
 ------------------
 
 The ring directory holds five flops for each channel (2,560 in all): valid_a,
-valid_b, pending_a, pending_b and error. A half is valid when its bank words
+valid_b, pending_a, pending_b and error. At 6 lanes it holds two more, early_a
+and early_b (section 7.6). A half is valid when its bank words
 hold the samples that the channel will play next, and pending when its refill
 has been queued and not yet completed. There is no generation bit. A key-on
 waits while either pending bit of its channel is set, and the sample memory
@@ -659,6 +662,8 @@ The slot then chooses a candidate half by the following priority:
 1. the vacated half, if any
 2. else the half that contains w, if it is invalid and not pending
 3. else the other half, if it is invalid and not pending
+4. else, at 6 lanes only, an early refill of the half that contains pos_n
+   (section 7.6)
 
 A vacated half is never pending, because it was valid. Rules 2 and 3 start a
 channel after its key-on and resume it after a refused request.
@@ -669,7 +674,7 @@ fetch address::
 
     fetch_n = (s0.fetch == loop_end[31:5]) ? loop_start[31:5] : s0.fetch + 1
 
-The addition wraps at 27 bits. If the queue is full, nothing is pushed, the
+The addition wraps at 27 bits. An early refill leaves fetch_n = s0.fetch. If the queue is full, nothing is pushed, the
 pending bit stays clear, fetch_n = s0.fetch, and QUEUE_FULL counts one. A later
 slot of the channel finds the half invalid and not pending and retries it. A
 slot with no candidate also leaves fetch_n = s0.fetch.
@@ -681,7 +686,8 @@ that the refill master changes in the same cycle.
 7.3 Queue and refill master
 ---------------------------
 
-The request queue has 16 entries of {channel[8:0], half, block[26:0]}. An entry
+The request queue has 16 entries of {channel[8:0], half, block[26:0]}, and at
+6 lanes an early bit. An entry
 lives from the slot's push to the second write of its burst, and is marked
 issued when the address register takes it. The queue counts as full when 16 entries
 are queued or issued, so at most 16 bursts are outstanding. A slot judges the
@@ -700,12 +706,13 @@ no slot read is presented, so ``m_axi_rready`` also stays low while a waiting
 beat is held in slot cycle 3. Beat b (0 or 1) of a request for half h (0 for A,
 1 for B) writes ``m_axi_rdata[63:0]`` into ``cache[4h + 2b]`` and
 ``m_axi_rdata[127:64]`` into ``cache[4h + 2b + 1]`` at the channel's address.
-No refill write lands at the end of a slot cycle 0, the read edge of the banks.
+An early refill leaves out the write of ``cache[4h + 3]``. No refill write lands at the end of a slot cycle 0, the read edge of the banks.
 
 The RRESP of beat 0 is kept in one flop, and nothing changes in the directory at
 the first write. The outcome of the half is registered so that it lands on the
 same edge as the second write. The pending bit of the half is cleared there. If
-both beats returned RRESP OKAY the valid bit is set. Otherwise the channel's
+both beats returned RRESP OKAY the valid bit is set and the early bit cleared, or
+for an early refill the early bit is set. Otherwise the channel's
 error bit is set, which mutes the channel until its next key-on, and
 REFILL_ERROR counts one a cycle later. ``m_axi_rlast`` is not checked. A slot
 that reads the directory in the cycle of a refill update sees the old value.
@@ -720,8 +727,8 @@ waits for that request to complete.
 A key-on is a host write to the high half of ``state[0]`` with bit 31 of the
 data set. It waits, without a write response, while pending_a or pending_b of
 the channel is set. It then writes ``state[0]`` = {data, 32'h0} (so pos and frac
-are 0) and ``state[1]`` = 0, and sets the directory entry to valid 0, pending 0
-and error 0. The directory clear lands on the same edge as the state writes. A
+are 0) and ``state[1]`` = 0, and sets the directory entry to valid 0, pending 0,
+early 0 and error 0. The directory clear lands on the same edge as the state writes. A
 key-off is the same write with bit 31 clear. It writes the high half of
 ``state[0]`` only and leaves the directory unchanged, so refills that are
 outstanding complete into it and a later key-on waits for them. No other host
@@ -773,8 +780,8 @@ samples w to w + T - 1. Half A is vacated by the slot whose new position reaches
 20, which leaves w between 20 and 23 in the channel's next slot and at most
 19 + 4j in its j-th slot after the vacating one, at a step of at most 4. The
 refilled half A holds the 20 samples that follow half B, which the window counts
-as 40 to 59, so it is first needed when w + T - 1 reaches 40, from w = 41 - T. Half B behaves the same way after
-the wrap. The resulting slack is listed below.
+as 40 to 59, so it is first needed when w + T - 1 reaches 40, from w = 41 - T.
+Half B behaves the same way after the wrap. The resulting slack is listed below.
 
 =====  ==  ================  ====================  ==========================
 LANES  T   New half needed   First slot that can   Slack beyond the one-frame
@@ -783,19 +790,41 @@ LANES  T   New half needed   First slot that can   Slack beyond the one-frame
 3      12  29                third                 two frames
 4      16  25                second                one frame
 5      20  21                first                 none
-6      24  17                vacating slot         impossible
+6      24  17                before the crossing   none (early refill)
 =====  ==  ================  ====================  ==========================
 
-At 6 lanes a window that starts at 17, 18 or 19 needs the old samples 17 to 19
-of half A and new samples from ring position 0 on at once, and every pitch
-except exactly two octaves up reaches such a window. The slot rule of section 5
-plays it from half A as it stands, so one to three of its samples come from the
-block 40 samples earlier. At 5 lanes every refill is needed one
-frame after its request, so a request that a full queue refuses, or a burst that
-returns late, makes the channel underrun. At 3 and 4 lanes a crossing refill has
-at least one frame of slack, which absorbs one refused request. LANES is
-therefore held to 3 and 4. The testbench and the reference model are also built
-at 3, 5 and 6 lanes, where the short runs pass.
+At 6 lanes a window whose start r = w - 20h within its half h lies at 17 to 19
+spans three blocks. It needs samples r to 19 of half h, all of the other half,
+and the first r + 3 samples of the block that follows the other half's. Those
+belong in the first word of half h, whose last word ``cache[4h + 3]`` still holds
+samples 15 to 19 of its own block. Half h is therefore refilled twice with the
+same block:
+
+1. An early refill is queued by a slot whose pos_n lies at 17 to 19 within
+   half h if no rule of section 7.2 gives a candidate, valid_h is set, early_h
+   and pending_h are clear, and the other half is valid or pending. It requests
+   s0.fetch and writes ``cache[4h]`` to ``cache[4h + 2]`` only. Its completion
+   sets early_h and leaves valid_h set.
+2. The slot that vacates half h queues the full refill of section 7.2, which
+   requests the same block, writes all four words and advances the fetch
+   address. Its completion sets valid_h and clears early_h.
+
+With the other half o and e = r + T - 1, a slot at 6 lanes plays if valid_h is
+set, valid_o is set or early_o is set with e at most 34, and early_h is set
+where e is 40 or more. It underruns otherwise. A window at 17 to 19 always needs
+its early refill, so half h is never vacated while that refill is pending. The
+early refill is needed in the slot after its request, which is the one-frame
+deadline of section 7.5. The full refill is needed once the window in the next
+half reaches e = 35, at least 12 samples later. A position that steps from 16
+to 20 skips the early refill, and its full refill then has the one-frame
+deadline. A channel at 6 lanes makes up to two requests for every 20 samples.
+
+At 5 lanes every refill is needed one frame after its request, so a request that
+a full queue refuses, or a burst that returns late, makes the channel underrun.
+The same holds at 6 lanes for the early refill. At 3 and 4 lanes a crossing
+refill has at least one frame of slack, which absorbs one refused request. LANES
+is therefore held to 3 and 4. The testbench and the reference model are also
+built at 3, 5 and 6 lanes, where the short runs pass.
 
 7.7 Refills while test_mode is high
 -----------------------------------
