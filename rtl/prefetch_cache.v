@@ -60,7 +60,8 @@ module prefetch_cache #(
     output wire [7:0]   bist_fail
 );
 
-    localparam TAPS = 4 * LANES;
+    localparam TAPS  = 4 * LANES;
+    localparam EARLY = (LANES > 5) ? 1 : 0;
 
     // =========================================================================
     // Slot cycles 1 to 3
@@ -89,6 +90,7 @@ module prefetch_cache #(
     wire [1:0] entry_valid;
     wire [1:0] entry_pending;
     wire       entry_error;
+    wire [1:0] entry_early;
 
     wire [1:0] clear_valid;
     wire [1:0] set_pending;
@@ -97,13 +99,17 @@ module prefetch_cache #(
     reg        refill_okay;
     wire [8:0] head_channel;
     wire       head_half;
+    wire       head_early;
 
     wire        push;
     wire        push_half;
     wire [26:0] push_block;
+    wire        push_early;
     wire        full;
 
-    ring_directory directory (
+    ring_directory #(
+        .EARLY (EARLY)
+    ) directory (
         .clk            (clk),
         .core_reset_n   (core_reset_n),
         .scan_en        (scan_en),
@@ -113,6 +119,7 @@ module prefetch_cache #(
         .entry_valid    (entry_valid),
         .entry_pending  (entry_pending),
         .entry_error    (entry_error),
+        .entry_early    (entry_early),
         .update_channel (slot_channel),
         .clear_valid    (clear_valid),
         .set_pending    (set_pending),
@@ -120,12 +127,15 @@ module prefetch_cache #(
         .refill_channel (head_channel),
         .refill_half    (head_half),
         .refill_okay    (refill_okay),
+        .refill_early   (head_early),
         .keyon_channel  (keyon_channel),
         .keyon_blocked  (keyon_blocked),
         .keyon_commit   (keyon_commit)
     );
 
-    request_queue queue (
+    request_queue #(
+        .EARLY (EARLY)
+    ) queue (
         .clk           (clk),
         .core_reset_n  (core_reset_n),
         .scan_en       (scan_en),
@@ -133,12 +143,14 @@ module prefetch_cache #(
         .push_channel  (slot_channel),
         .push_half     (push_half),
         .push_block    (push_block),
+        .push_early    (push_early),
         .full          (full),
         .request_valid (request_valid),
         .request_block (request_block),
         .request_taken (request_taken),
         .head_channel  (head_channel),
         .head_half     (head_half),
+        .head_early    (head_early),
         .retire        (refill_done)
     );
 
@@ -157,9 +169,9 @@ module prefetch_cache #(
     wire       need_a     = ~upper | (window_end >= 7'd40);
     wire       need_b     = upper | (window_end >= 7'd20);
 
-    wire idle  = ~active | entry_error;
-    wire ready = (~need_a | entry_valid[0]) & (~need_b | entry_valid[1]);
-    wire play  = ~idle & ready;
+    wire idle = ~active | entry_error;
+    wire ready;
+    wire play = ~idle & ready;
 
     // phase step
     wire [18:0] phase_sum     = {3'b000, fraction} + increment;
@@ -179,11 +191,48 @@ module prefetch_cache #(
     wire home_free = upper ? free_b : free_a;
     wire away_free = upper ? free_a : free_b;
 
-    wire candidate      = ~idle & (vacate | home_free | away_free);
-    wire candidate_half = vacate ? vacate_b : (home_free ? upper : ~upper);
+    wire candidate;
+    wire candidate_half;
+    wire candidate_early;
 
     // next block, wrapping at the loop end
     wire [26:0] fetch_advance = (fetch == loop_end) ? loop_start : fetch + 27'd1;
+
+    generate
+        if (EARLY) begin : early_rule
+            // At 6 lanes a window that starts at 17 to 19 within its half
+            // also needs the first samples of the block after the other
+            // half's. Its half is refilled early into its first three words,
+            // while the last word still holds the window's own samples.
+            wire [5:0] start_in_half = upper ? position - 6'd20 : position;
+            wire [5:0] end_in_half   = start_in_half + 6'(TAPS - 1);
+            wire [5:0] next_in_half  = upper ? position_next - 6'd20 : position_next;
+
+            wire home_valid    = upper ? entry_valid[1] : entry_valid[0];
+            wire other_valid   = upper ? entry_valid[0] : entry_valid[1];
+            wire home_early    = upper ? entry_early[1] : entry_early[0];
+            wire other_early   = upper ? entry_early[0] : entry_early[1];
+            wire home_pending  = upper ? entry_pending[1] : entry_pending[0];
+            wire other_pending = upper ? entry_pending[0] : entry_pending[1];
+
+            wire other_ready = (end_in_half < 6'd20) | other_valid | (other_early & (end_in_half <= 6'd34));
+            wire home_ready  = home_valid & ((end_in_half < 6'd40) | home_early);
+
+            assign ready = home_ready & other_ready;
+
+            wire full_candidate = vacate | home_free | away_free;
+            wire early_wanted   = (next_in_half >= 6'd17) & home_valid & ~home_early & ~home_pending & (other_valid | other_pending);
+
+            assign candidate       = ~idle & (full_candidate | early_wanted);
+            assign candidate_half  = vacate ? vacate_b : ((home_free | ~away_free) ? upper : ~upper);
+            assign candidate_early = ~full_candidate;
+        end else begin : full_rule
+            assign ready           = (~need_a | entry_valid[0]) & (~need_b | entry_valid[1]);
+            assign candidate       = ~idle & (vacate | home_free | away_free);
+            assign candidate_half  = vacate ? vacate_b : (home_free ? upper : ~upper);
+            assign candidate_early = 1'b0;
+        end
+    endgenerate
 
     // window word and sample offset, position / 5 and position % 5
     wire [2:0] word_index = (position >= 6'd35) ? 3'd7 :
@@ -213,6 +262,7 @@ module prefetch_cache #(
     reg        idle_q;
     reg        candidate_q;
     reg        candidate_half_q;
+    reg        candidate_early_q;
     reg [1:0]  vacate_q;
     reg [5:0]  position_next_q;
     reg [15:0] fraction_next_q;
@@ -225,6 +275,7 @@ module prefetch_cache #(
         idle_q           <= idle;
         candidate_q      <= candidate;
         candidate_half_q <= candidate_half;
+        candidate_early_q <= candidate_early;
         vacate_q         <= {vacate_b, vacate_a};
         position_next_q  <= position_next;
         fraction_next_q  <= fraction_next;
@@ -240,10 +291,12 @@ module prefetch_cache #(
     assign push        = start_3 & candidate_q & ~full;
     assign push_half   = candidate_half_q;
     assign push_block  = fetch;
+    assign push_early  = candidate_early_q;
     assign clear_valid = {2{start_3}} & vacate_q;
     assign set_pending = {push & candidate_half_q, push & ~candidate_half_q};
 
-    wire [26:0] fetch_next = push ? fetch_advance_q : fetch;
+    // an early refill requests the block again in full at the crossing
+    wire [26:0] fetch_next = (push & ~candidate_early_q) ? fetch_advance_q : fetch;
 
     always @(posedge clk or negedge core_reset_n) begin
         if (!core_reset_n) begin
@@ -377,7 +430,9 @@ module prefetch_cache #(
             wire [63:0] collar_data;
             wire [63:0] read_data;
 
-            wire write = beat_write & (head_half == 1'(b / 4)) & (beat_second == 1'((b / 2) % 2));
+            // an early refill keeps the half's last word
+            wire keep_word = (b % 4 == 3) ? head_early : 1'b0;
+            wire write = beat_write & (head_half == 1'(b / 4)) & (beat_second == 1'((b / 2) % 2)) & ~keep_word;
 
             bist_collar #(
                 .SEED (16'h2000 + 16'(b))

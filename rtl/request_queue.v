@@ -2,7 +2,9 @@
 // request_queue.v  Sixteen-entry refill request queue
 // =============================================================================
 
-module request_queue (
+module request_queue #(
+    parameter EARLY = 0
+) (
     input  wire        clk,
     input  wire        core_reset_n,
     input  wire        scan_en,
@@ -12,6 +14,7 @@ module request_queue (
     input  wire [8:0]  push_channel,
     input  wire        push_half,
     input  wire [26:0] push_block,
+    input  wire        push_early,
     output wire        full,
 
     // address issue
@@ -22,6 +25,7 @@ module request_queue (
     // oldest entry, whose beats return next
     output reg  [8:0]  head_channel,
     output reg         head_half,
+    output wire        head_early,
     input  wire        retire
 );
 
@@ -103,5 +107,32 @@ module request_queue (
         head_channel <= entry_channel[head_pointer];
         head_half    <= entry_half[head_pointer];
     end
+
+    // early bit of each entry, at 6 lanes only
+    generate
+        if (EARLY) begin : early
+            reg [DEPTH-1:0] entry_early;
+
+            integer k;
+
+            always @(posedge clk) begin
+                for (k = 0; k < DEPTH; k = k + 1) begin
+                    if (push && push_pointer[3:0] == 4'(k)) begin
+                        entry_early[k] <= push_early;
+                    end
+                end
+            end
+
+            reg early_copy;
+
+            always @(posedge clk) begin
+                early_copy <= entry_early[head_pointer];
+            end
+
+            assign head_early = early_copy;
+        end else begin : no_early
+            assign head_early = 1'b0;
+        end
+    endgenerate
 
 endmodule

@@ -1,8 +1,10 @@
 // =============================================================================
-// ring_directory.v  Valid, pending and error flags of every ring
+// ring_directory.v  Valid, pending, early and error flags of every ring
 // =============================================================================
 
-module ring_directory (
+module ring_directory #(
+    parameter EARLY = 0
+) (
     input  wire       clk,
     input  wire       core_reset_n,
     input  wire       scan_en,
@@ -14,6 +16,7 @@ module ring_directory (
     output reg  [1:0] entry_valid,
     output reg  [1:0] entry_pending,
     output reg        entry_error,
+    output wire [1:0] entry_early,
 
     // slot update
     input  wire [8:0] update_channel,
@@ -25,6 +28,7 @@ module ring_directory (
     input  wire [8:0] refill_channel,
     input  wire       refill_half,
     input  wire       refill_okay,
+    input  wire       refill_early,
 
     // key-on
     input  wire [8:0] keyon_channel,
@@ -41,6 +45,8 @@ module ring_directory (
     wire [CHANNELS-1:0] pending_a;
     wire [CHANNELS-1:0] pending_b;
     wire [CHANNELS-1:0] error;
+    wire [CHANNELS-1:0] early_a;
+    wire [CHANNELS-1:0] early_b;
 
     // -------------------------------------------------------------------------
     // Update decode
@@ -80,6 +86,9 @@ module ring_directory (
                 wire refill_a = refill_hit & ~refill_half;
                 wire refill_b = refill_hit & refill_half;
 
+                wire full_a  = refill_a & refill_okay & ~refill_early;
+                wire full_b  = refill_b & refill_okay & ~refill_early;
+
                 // Slot and refill never touch the same bit in one cycle, so
                 // both are merged bit by bit.
                 reg flag_valid_a;
@@ -102,8 +111,8 @@ module ring_directory (
                         flag_pending_b <= 1'b0;
                         flag_error     <= 1'b0;
                     end else begin
-                        flag_valid_a   <= (flag_valid_a & ~(slot_hit & clear_valid[0])) | (refill_a & refill_okay);
-                        flag_valid_b   <= (flag_valid_b & ~(slot_hit & clear_valid[1])) | (refill_b & refill_okay);
+                        flag_valid_a   <= (flag_valid_a & ~(slot_hit & clear_valid[0])) | full_a;
+                        flag_valid_b   <= (flag_valid_b & ~(slot_hit & clear_valid[1])) | full_b;
                         flag_pending_a <= (flag_pending_a | (slot_hit & set_pending[0])) & ~refill_a;
                         flag_pending_b <= (flag_pending_b | (slot_hit & set_pending[1])) & ~refill_b;
                         flag_error     <= flag_error | (refill_hit & ~refill_okay);
@@ -115,6 +124,34 @@ module ring_directory (
                 assign pending_a[GROUP * g + j] = flag_pending_a;
                 assign pending_b[GROUP * g + j] = flag_pending_b;
                 assign error[GROUP * g + j]     = flag_error;
+
+                // early refills, at 6 lanes only
+                if (EARLY) begin : early
+                    wire early_done_a = refill_a & refill_okay & refill_early;
+                    wire early_done_b = refill_b & refill_okay & refill_early;
+
+                    reg flag_early_a;
+                    reg flag_early_b;
+
+                    always @(posedge group_clk or negedge core_reset_n) begin
+                        if (!core_reset_n) begin
+                            flag_early_a <= 1'b0;
+                            flag_early_b <= 1'b0;
+                        end else if (keyon_hit) begin
+                            flag_early_a <= 1'b0;
+                            flag_early_b <= 1'b0;
+                        end else begin
+                            flag_early_a <= (flag_early_a & ~full_a) | early_done_a;
+                            flag_early_b <= (flag_early_b & ~full_b) | early_done_b;
+                        end
+                    end
+
+                    assign early_a[GROUP * g + j] = flag_early_a;
+                    assign early_b[GROUP * g + j] = flag_early_b;
+                end else begin : no_early
+                    assign early_a[GROUP * g + j] = 1'b0;
+                    assign early_b[GROUP * g + j] = 1'b0;
+                end
             end
         end
     endgenerate
@@ -160,6 +197,32 @@ module ring_directory (
             entry_error   <= selected[4];
         end
     end
+
+    // early flags, read through the same two stages
+    generate
+        if (EARLY) begin : early_read
+            reg [1:0] early_eighth [0:7];
+
+            for (e = 0; e < 8; e = e + 1) begin : part
+                always @(posedge start_clk) begin
+                    early_eighth[e] <= {early_b[e * 64 + read_channel[5:0]],
+                                        early_a[e * 64 + read_channel[5:0]]};
+                end
+            end
+
+            reg [1:0] early_flags;
+
+            always @(posedge clk) begin
+                if (read_finish) begin
+                    early_flags <= early_eighth[read_channel[8:6]];
+                end
+            end
+
+            assign entry_early = early_flags;
+        end else begin : no_early_read
+            assign entry_early = 2'b00;
+        end
+    endgenerate
 
     // -------------------------------------------------------------------------
     // Key-on hold
