@@ -56,7 +56,8 @@ tree, and the chip's last clock buffer must drive it.
 The sample memory controller's port must be reset by the same signal, because
 bursts in flight cannot be matched to requests once the block's queue has been
 cleared. The block samples ``rst_n`` through its own synchronizer and accepts an
-asynchronous edge, but the AXI4 protocol requires ARESETn to be released
+asynchronous edge, and ``m_axi_arvalid`` is low while ``rst_n`` is low. The AXI4
+protocol requires ARESETn to be released
 synchronously to the clock (AMBA AXI and ACE Protocol Specification, section
 A3.1.2), so the chip must release ``rst_n`` on a ``clk`` edge. If the memory controller
 needs a longer reset than the block, its own minimum applies.

@@ -518,9 +518,10 @@ port are given below.
 | cycle after the core reset ends | 4, where R is the edge that samples ``rst_n`` high, and the core |
 |                                 | is out of reset from R + 3 (STATUS.core_reset falls then).       |
 +---------------------------------+------------------------------------------------------------------+
-| transfers in the two edges      | Proceed normally.                                                |
-| between a reset pin and its     |                                                                  |
-| domain reset                    |                                                                  |
+| transfers in the two edges      | ``m_axi_arvalid`` is low while ``rst_n`` is low, and             |
+| between a reset pin and its     | ``s_axil_bvalid`` and ``s_axil_rvalid`` are low while            |
+| domain reset                    | ``ctrl_rst_n`` is low. Everything else proceeds normally until   |
+|                                 | the domain reset asserts.                                        |
 +---------------------------------+------------------------------------------------------------------+
 | AXI4 read port during a core    | ``m_axi_arvalid`` and ``m_axi_rready`` are low. Addresses and    |
 | reset                           | beats are neither offered nor taken.                             |

@@ -82,8 +82,16 @@ asynchronous clear. The third flip-flop drives the domain reset. Both assertion
 and release are therefore synchronous to the domain clock. A pin that is sampled
 low at edge n asserts the domain reset from edge n + 2, and a release is delayed
 by the same two edges, so the domain reset lasts as many cycles as the pin pulse.
-Logic leaves reset from the edge after the release. Transfers in the two edges
-between the pin and the domain reset proceed normally.
+Logic leaves reset from the edge after the release.
+
+The valid outputs of the two AXI ports are held low by the pins themselves, as
+the AXI protocol requires of a port in reset (AMBA AXI and ACE Protocol
+Specification, section A3.1.2). ``m_axi_arvalid`` is the address register gated
+with ``rst_n``, and ``s_axil_bvalid`` and ``s_axil_rvalid`` are the response
+registers gated with ``ctrl_rst_n``, so each is low from the pin's fall. No
+register samples a pin except its synchronizer. The registers behind the gates
+and all other logic run normally in the two edges between the pin and the domain
+reset.
 
 The domain reset drives the asynchronous clear of the control registers of its
 domain and is timed by recovery and removal checks like a synchronous signal.
