@@ -266,6 +266,7 @@ proc repair_clock_slew {} {
         # Changes wait until every net is read, since the timer cannot update
         # between them.
         set split_nets {}
+        set repeat_nets {}
         foreach entry $slow_nets {
             lassign $entry source loads
             set larger [next_buffer [[$source getMaster] getName]]
@@ -274,9 +275,21 @@ proc repair_clock_slew {} {
                 incr upsized
             } elseif {[llength $loads] >= 2} {
                 lappend split_nets $loads
+            } else {
+                lappend repeat_nets [list $source [lindex $loads 0]]
             }
         }
         estimate_parasitics -placement
+
+        # A strongest driver with one far load gets a repeater halfway
+        foreach entry $repeat_nets {
+            lassign $entry source load
+            lassign [$source getLocation] source_x source_y
+            lassign $load load_x load_y name
+            set location [list [microns [expr {($source_x + $load_x) / 2}]] [microns [expr {($source_y + $load_y) / 2}]]]
+            buffer_loads [lindex $clock_buffers end] [list [sta::find_pin $name]] $location clock_repeat_
+            incr split
+        }
         foreach loads $split_nets {
             set loads [lsort -integer -index 0 $loads]
             set half  [expr {([llength $loads] + 1) / 2}]

@@ -794,9 +794,18 @@ set gap [clock_gap]
 puts [format "clock gap before delay %.3f ns" $gap]
 
 # A strong buffer at the port drives the tree, so that each delay cell ahead
-# of it drives one input only.
-set delay_count 0
-foreach {cell step} [list $clock_root_buffer 0 $clock_coarse_delay_cell $clock_coarse_delay_step \
+# of it drives one input only. Its wire to the tree's root is long (0.498 ns
+# of slew routed in trial t13), so the slew repair runs again before the
+# delay cells are counted.
+set root [[[[ord::get_db_block] findBTerm ctrl_clk] getNet] getName]
+insert_buffer -buffer_cell $clock_root_buffer -net $root -location $port_location \
+    -buffer_name ctrl_clk_delay_0 -net_name ctrl_clk_delay_net_0
+set delay_count 1
+estimate_parasitics -placement
+repair_clock_slew
+set gap [clock_gap]
+
+foreach {cell step} [list $clock_coarse_delay_cell $clock_coarse_delay_step \
                          $clock_delay_buffer [expr {$clock_delay_step / 2}]] {
     while {$gap > $step && $delay_count < $clock_delay_limit} {
         set root [[[[ord::get_db_block] findBTerm ctrl_clk] getNet] getName]
@@ -805,7 +814,6 @@ foreach {cell step} [list $clock_root_buffer 0 $clock_coarse_delay_cell $clock_c
         incr delay_count
         estimate_parasitics -placement
         set gap [clock_gap]
-        if {$step == 0} break
     }
 }
 puts [format "clock gap after %d delay buffers %.3f ns" $delay_count $gap]
