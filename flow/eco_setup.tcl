@@ -72,20 +72,20 @@ read_extraction $::env(ROUTE_SPEF) "routed database before repair"
 proc placement_snapshot {} {
     set before [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
-        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     }
     return $before
 }
 
-# Nets whose pins were added, moved or resized lose their wires and are
-# routed again.
+# Nets whose pins were added, moved, flipped or resized lose their wires and
+# are routed again.
 proc reroute_changes {before} {
     global stage_dir route_arguments
     detailed_placement
     set touched [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
-        set now  [list [[$inst getMaster] getName] [$inst getLocation]]
+        set now  [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
         if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
         foreach term [$inst getITerms] {
             set net [$term getNet]
