@@ -65,7 +65,7 @@ needs a longer reset than the block, its own minimum applies.
 ``ctrl_rst_n`` resets the control domain. The AXI4-Lite slave answers nothing
 while it is low, and an access that it had accepted before the reset is dropped
 without a response. The host's AXI4-Lite port must therefore be reset with
-``ctrl_rst_n``, or be idle when it is asserted.
+``ctrl_rst_n``, or be idle while it is low.
 
 Both resets must be held low with both clocks running for at least the minimum
 lengths given in the Voice array specification, section 2.3, together with
@@ -99,7 +99,7 @@ already asserted. This keeps every macro idle within a cycle of its
 1. With ``rst_n`` low, set ``bist_en`` high (``test_mode`` and ``scan_en`` low).
 2. Release ``rst_n``. The functional units stay in reset while ``bist_en`` is
    high.
-3. Hold ``bist_start`` low until at least the third ``clk`` edge after
+3. Hold ``bist_start`` low through at least the fourth ``clk`` edge after
    ``rst_n`` rises, then raise it. A start held high through the reset is not
    taken.
 4. Wait for ``bist_done``, which rises 5,127 cycles after the first edge that
@@ -212,8 +212,9 @@ between, and a beat held in this way is not in time. The second beat must
 therefore be accepted at least two edges before the channel's next slot begins,
 which is 2,442 cycles after the edge that pushed the request when strobes are
 one frame apart. The time includes the request's wait in the block's queue
-behind up to 15 older requests. A later refill makes the channel underrun and
-counts in UNDERRUN.
+behind up to 15 older requests. The edge at which the block offers each address
+is given in the Voice array specification, section 7.3. A later refill makes
+the channel underrun and counts in UNDERRUN.
 
 The block accepts at most one beat every second cycle, which is one burst in
 each slot of 4 cycles, and the controller must hold a beat while
@@ -222,8 +223,9 @@ There every channel steps by 4 samples a frame, which is about 102 bursts a
 frame on average and up to 512 bursts in one frame when every channel crosses a
 half in the same frame. At 4 lanes this holds if the controller's mean latency
 from the address handshake to the second beat stays below about 130 cycles
-(estimate). At 64 cycles or less the block's queue never refuses a request. The
-derivation is given in the Voice array specification, section 7.5.
+(estimate). At 58 cycles or less, with ``m_axi_arready`` always high, the
+block's queue never refuses a request. The derivation is given in the Voice
+array specification, section 7.5.
 
 4 Mix stream and frame strobe
 =============================

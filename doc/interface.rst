@@ -60,7 +60,7 @@ The block holds at most one beat, in a beat register. ``m_axi_rready`` is high
 when that register will be empty after the edge. It is therefore low for the
 cycle after each accepted beat, so beats are taken at most every second cycle,
 and it stays low while a waiting beat is held back because a slot read is being
-presented (slot cycle 3 of a sweep, or the cycle before sweep cycle 0).
+presented (slot cycle 3 of slots 0 to 510, or the cycle before sweep cycle 0).
 
 1.3 Mix stream and frame strobe
 -------------------------------
@@ -181,7 +181,8 @@ reset only.
 Bits     Field       Description
 =======  ==========  ============================================================
 0        run         1 lets a frame strobe start a sweep, 0 stops new sweeps
-                     after the running one
+                     after the running one, and a write changes run at E1 + 1
+                     (section 4.1)
 31:1     none        written values ignored, read 0
 =======  ==========  ============================================================
 
@@ -199,8 +200,10 @@ Bits     Field         Description
 The event counters UNDERRUN, STROBE_IGNORED, BEAT_DROPPED, QUEUE_FULL and
 REFILL_ERROR each hold a 16-bit count in bits 15:0 that wraps from 0xFFFF to 0.
 BEAT_DROPPED adds the number of beats dropped at once, up to 16. The counters are
-in the core domain. They read 0 during and after a core reset, and a control
-reset leaves them unchanged.
+in the core domain. UNDERRUN counts at the ``clk`` edge that ends the slot's
+cycle 3, QUEUE_FULL at the edge that ends its cycle 4, and STROBE_IGNORED at
+edge S + 1, where S is the edge that samples ``frame_strobe``. The counters read
+0 during and after a core reset, and a control reset leaves them unchanged.
 
 The fields of BIST_FAIL_MAP are given below. A bit is set when the collar of its
 macro has seen a mismatch. The map is cleared when ``rst_n`` is asserted, so it
@@ -317,13 +320,14 @@ access are given below in ``ctrl_clk`` edges.
 | next access taken                                              | Eb + 2       |
 +----------------------------------------------------------------+--------------+
 
-The master must keep its valid signals high until they are taken. Back-to-back
-register accesses take 4 ``ctrl_clk`` cycles each, and memory writes and reads in
-an open window 6 and 7. If a write and a read are sampled together, the write is
-taken first and the read at Eb + 2 after the write's response handshake, so the
-read returns what the write left. If ``s_axil_awvalid`` is high without
-``s_axil_wvalid``, a waiting read is taken first. Responses are therefore given
-in the order in which the accesses are taken.
+The master must keep its valid signals high until they are taken. A register
+read returns the value sampled at E1 + 1. Back-to-back register accesses take 4
+``ctrl_clk`` cycles each, and memory writes and reads in an open window 6 and 7.
+If a write and a read are sampled together, the write is taken first and the
+read at Eb + 2 after the write's response handshake, so the read returns what
+the write left. If ``s_axil_awvalid`` is high without ``s_axil_wvalid``, a
+waiting read is taken first. Responses are therefore given in the order in which
+the accesses are taken.
 
 4.2 Memory accesses
 -------------------
@@ -439,8 +443,8 @@ below.
 +---------------------------------+------------------------------------------------------------------+
 | frame strobe during a sweep     | Ignored. STROBE_IGNORED counts one and the sweep is unaffected.  |
 +---------------------------------+------------------------------------------------------------------+
-| frame strobe with the run bit   | Ignored and not counted.                                         |
-| clear or during a core reset    |                                                                  |
+| frame strobe with the run bit   | Ignored and not counted. A strobe during a sweep is counted      |
+| clear or during a core reset    | whatever the run bit.                                            |
 +---------------------------------+------------------------------------------------------------------+
 | frame strobe in the cycle after | Ignored and not counted. The integration notes require strobes   |
 | an accepted strobe              | one frame apart.                                                 |
@@ -452,7 +456,8 @@ below.
 | beat load and the sweep's first | The clear wins. No beat is loaded at the edge that ends slot     |
 | clear at one edge               | cycle 22 of slot 0, even if the output register is free or its   |
 |                                 | beat is being accepted. BEAT_DROPPED adds 16 minus the beats     |
-|                                 | loaded before that edge.                                         |
+|                                 | loaded before that edge, and nothing at the first sweep after a  |
+|                                 | core reset.                                                      |
 +---------------------------------+------------------------------------------------------------------+
 | ``mix_ready`` low past the next | The beat in the output register stays, with ``mix_valid`` high,  |
 | sweep                           | until accepted. The beats not yet loaded are dropped, counted in |
@@ -516,7 +521,10 @@ port are given below.
 +---------------------------------+------------------------------------------------------------------+
 | memory access in the first      | Served normally. Its decode comes at or after ``clk`` edge R +   |
 | cycle after the core reset ends | 4, where R is the edge that samples ``rst_n`` high, and the core |
-|                                 | is out of reset from R + 3 (STATUS.core_reset falls then).       |
+|                                 | is out of reset from R + 3 (STATUS.core_reset falls then). An    |
+|                                 | access taken at ``clk`` edge R + 2 or later is served, and one   |
+|                                 | taken earlier, while the core is in reset, is refused with       |
+|                                 | SLVERR.                                                          |
 +---------------------------------+------------------------------------------------------------------+
 | transfers in the two edges      | ``m_axi_arvalid`` is low while ``rst_n`` is low, and             |
 | between a reset pin and its     | ``s_axil_bvalid`` and ``s_axil_rvalid`` are low while            |

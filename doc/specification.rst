@@ -243,11 +243,12 @@ notes, section 1, place on the chip.
 ------------------
 
 Edges are numbered from the rising edge S of ``clk`` at which ``frame_strobe``
-is sampled high. The strobe starts a sweep if the run bit is set, the core is
-not in reset, and no sweep is running (busy low in the cycle after edge S).
-Sweep cycle 0 then begins at edge S + 2. A strobe that arrives while a sweep
-runs is ignored and counted in STROBE_IGNORED. A strobe that arrives with the
-run bit clear or during a core reset is ignored and not counted.
+is sampled high. The strobe starts a sweep if, after edge S, the run bit is
+set, the core is not in reset, and no sweep is running (busy low). Sweep cycle 0
+then begins at edge S + 2. A strobe that arrives while a sweep runs is ignored
+and counted in STROBE_IGNORED. A strobe that arrives with the run bit clear or
+during a core reset is ignored and not counted. A strobe during a sweep is
+counted whatever the run bit.
 
 Slot k (k = 0 to 511) serves channel k and begins at sweep cycle 4k, which is
 its slot cycle 0. Busy is high from sweep cycle 0 through sweep cycle 2,070, the
@@ -435,8 +436,9 @@ accumulator write, all 32 accumulators are cleared, and the value read for slot
 yet been loaded is dropped at that point. No beat is loaded at the edge that
 ends that cycle, even if the output register is free or its beat is being
 accepted. The number dropped, 16 minus the beats loaded before that edge, is
-added to BEAT_DROPPED one cycle later. A beat that is waiting in the output
-register stays there until it is accepted. Loading never withdraws a beat, so ``mix_valid`` never falls
+added to BEAT_DROPPED one cycle later. The first sweep after a core reset drops
+nothing. A beat that is waiting in the output register stays there until it is
+accepted. Loading never withdraws a beat, so ``mix_valid`` never falls
 without a handshake. The receiver realigns on ``mix_last``. The accumulators are
 not cleared as their beats load, because the single clear before the first
 accumulate also removes the sums of dropped beats. The same clear precedes every
@@ -704,17 +706,21 @@ second write in that cycle is taken only by a later slot. The refill master
 issues the requests in queue order as INCR bursts of two 16-byte beats
 (``m_axi_araddr`` = {block, 5'b0}, ``m_axi_arlen`` 1, ``m_axi_arsize`` 4), all
 with one ID, so the beats return in order and each belongs to the oldest issued
-entry.
+entry. The refill master sets ``m_axi_arvalid`` for a request at the edge after
+its push, or at the edge at which the address before it is accepted if that is
+later.
 
 A beat is taken into a one-beat register. ``m_axi_rready`` is a register that is
 high when the beat register will be empty after the edge, so a beat is accepted
 at most every second cycle, which covers the two beats of one request a slot.
 The beat is presented to its banks in the first cycle after acceptance in which
 no slot read is presented, so ``m_axi_rready`` also stays low while a waiting
-beat is held in slot cycle 3. Beat b (0 or 1) of a request for half h (0 for A,
-1 for B) writes ``m_axi_rdata[63:0]`` into ``cache[4h + 2b]`` and
-``m_axi_rdata[127:64]`` into ``cache[4h + 2b + 1]`` at the channel's address.
-An early refill leaves out the write of ``cache[4h + 3]``. No refill write lands at the end of a slot cycle 0, the read edge of the banks.
+beat is held in slot cycle 3 of slots 0 to 510. Beat b (0 or 1) of a request
+for half h (0 for A, 1 for B) writes ``m_axi_rdata[63:0]`` into
+``cache[4h + 2b]`` and ``m_axi_rdata[127:64]`` into ``cache[4h + 2b + 1]`` at
+the channel's address. An early refill leaves out the write of
+``cache[4h + 3]``. No refill write lands at the end of a slot cycle 0, the read
+edge of the banks.
 
 The RRESP of beat 0 is kept in one flop, and nothing changes in the directory at
 the first write. The outcome of the half is registered so that it lands on the
@@ -776,9 +782,19 @@ case every channel steps by 4 samples a frame, so each vacates a half every
 same frame, 512 requests meet in one sweep. At 4 lanes a request refused in that
 frame is retried one frame later and still meets its need, so two sweeps of
 2,048 cycles must serve 512 bursts, which holds for L up to about 130 cycles
-(estimate). With L up to 64 cycles the queue never fills, since a sweep pushes
-at most one request every 4 cycles. The sample memory controller's side of this
-is stated in the Voice array integration notes, section 3.
+(estimate).
+
+An entry lives from its push to the second bank write of its burst. With
+``m_axi_arready`` always high, the address handshake comes 2 edges after the
+push (section 7.3). The memory offers the second beat L cycles after the
+handshake and the first beat two cycles earlier. A beat is written at the second
+edge after it is taken, so an entry lives L + 4 cycles, and one more when a slot
+read or ``m_axi_rready`` holds a beat back. A sweep pushes at most one request
+every 4 cycles, and a push still counts an entry that retires at its own edge,
+so the 16 entries never fill while each lives at most 63 cycles. The queue
+therefore never refuses a request for L up to 58 cycles. At L = 59 a beat is
+held back and entries live 64 cycles. The sample memory controller's side of
+this is stated in the Voice array integration notes, section 3.
 
 7.6 Lane range
 --------------
