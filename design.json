@@ -15,8 +15,8 @@
     "data": [],
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=host", "+test=loop", "+test=errors", "+test=mix",
-                 "+test=bist", "+test=reset_alone", "+test=reset_both", "+test=channels",
-                 "+test=test_mode"]
+                 "+test=bist", "+test=reset_alone", "+test=reset_both", "+test=reset_valid",
+                 "+test=channels", "+test=test_mode"]
   },
   "spec": "doc/specification.rst",
   "model": "model/voice_array_model.sv",

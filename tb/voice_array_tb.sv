@@ -518,6 +518,12 @@ module voice_array_tb;
       bench_fail($sformatf("reset: arvalid %b rready %b mix_valid %b in core reset before edge %0d",
                            m_axi_arvalid, m_axi_rready, mix_valid, tick));
 
+    // AXI valid outputs low while their reset pin is low (AMBA AXI A3.1.2)
+    if (!rst_n && m_axi_arvalid !== 1'b0)
+      bench_fail($sformatf("reset: arvalid %b with rst_n low before edge %0d", m_axi_arvalid, tick));
+    if (!ctrl_rst_n && (s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0))
+      bench_fail($sformatf("reset: bvalid %b rvalid %b with ctrl_rst_n low before edge %0d", s_axil_bvalid, s_axil_rvalid, tick));
+
     // BIST outputs
     if (bist_done_seen && !core_pin_reset_before(tick) && bist_done !== 1'b1)
       bench_fail($sformatf("bist: bist_done fell before a reset (edge %0d)", tick));
@@ -1326,6 +1332,7 @@ module voice_array_tb;
       "bist":        test_bist();
       "reset_alone": test_reset_alone();
       "reset_both":  test_reset_both();
+      "reset_valid": test_reset_valid();
       "channels":    test_channels();
       "test_mode":   begin
         test_mode_refill();

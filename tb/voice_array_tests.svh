@@ -734,6 +734,118 @@ task automatic test_reset_both();
 endtask
 
 // =============================================================================
+// AXI valid outputs from the fall of their reset pin
+// =============================================================================
+
+localparam int VALID_ARVALID = 0;
+localparam int VALID_BVALID  = 1;
+localparam int VALID_RVALID  = 2;
+
+function automatic logic valid_output(int which);
+  case (which)
+    VALID_ARVALID: return m_axi_arvalid;
+    VALID_BVALID:  return s_axil_bvalid;
+    default:       return s_axil_rvalid;
+  endcase
+endfunction
+
+// The pin falls just after an edge of its clock, so the next edge is the
+// first to sample it low. The output is judged just after the fall and after
+// every edge of clk until the pin rises again.
+task automatic judge_valid_in_reset(int which, string name);
+  longint fall;
+  realtime fall_time;
+  if (valid_output(which) !== 1'b1) begin
+    bench_fail($sformatf("reset_valid: %s low before its reset, so the case was not reached", name));
+    return;
+  end
+  if (which == VALID_ARVALID) @(posedge clk);
+  else @(posedge ctrl_clk);
+  #0.001;
+  fall      = cycle;
+  fall_time = $realtime;
+  if (which == VALID_ARVALID) begin
+    rst_n         = 1'b0;
+    m_axi_arready = 1'b0;
+    m_axi_rvalid  = 1'b0;
+  end else ctrl_rst_n = 1'b0;
+  #0.01;
+  if (valid_output(which) !== 1'b0)
+    bench_fail($sformatf("reset_valid: %s is %b just after its reset pin fell, before edge %0d", name, valid_output(which), fall));
+  repeat (2 * CORE_RESET_MIN) begin
+    @(clk);
+    #0.01;
+    if (valid_output(which) !== 1'b0)
+      bench_fail($sformatf("reset_valid: %s is %b at %0.3f ns after the %s edge of clk, with its reset pin low since %0.3f ns (edge %0d samples it low first)",
+                           name, valid_output(which), $realtime, clk ? "rising" : "falling", fall_time, fall));
+  end
+  step();
+  if (which == VALID_ARVALID) rst_n = 1'b1;
+  else ctrl_rst_n = 1'b1;
+  $display("reset_valid: %s judged at %0d points while its reset pin was low from just before edge %0d",
+           name, 2 * CORE_RESET_MIN + 1, fall);
+endtask
+
+task automatic test_reset_valid();
+  voice_setting voice;
+  host_result   result;
+  longint       start;
+  int           id, requests;
+  bit [31:0]    data;
+  watchdog_limit = 200_000;
+  memory_latency = 24;
+  bring_up(32);
+  voice = moderate_voice(0);
+  load_voice(0, voice);
+
+  // read port: the first refill address waits at a stalled memory
+  memory_ar_percent = 0;
+  set_run(1);
+  start_frames();
+  start = cycle;
+  while (m_axi_arvalid !== 1'b1 && cycle - start < 2 * FRAME_CYCLES) step();
+  stop_frames();
+  wait_cycles(8);
+  judge_valid_in_reset(VALID_ARVALID, "m_axi_arvalid");
+  memory_ar_percent = 100;
+  wait_cycles(8);
+
+  // write response held by bready low
+  host_ready_percent = 0;
+  id = host_post(1, ADDRESS_CONTROL, 32'h1);
+  start = cycle;
+  while (s_axil_bvalid !== 1'b1 && cycle - start < 200) step();
+  wait_cycles(6);
+  judge_valid_in_reset(VALID_BVALID, "s_axil_bvalid");
+  host_wait(id, result);
+  if (!result.aborted) bench_fail("reset_valid: the CONTROL write held by bready was not cut by the control reset");
+
+  // read response held by rready low
+  id = host_post(0, ADDRESS_ID, 32'h0);
+  start = cycle;
+  while (s_axil_rvalid !== 1'b1 && cycle - start < 200) step();
+  wait_cycles(6);
+  judge_valid_in_reset(VALID_RVALID, "s_axil_rvalid");
+  host_wait(id, result);
+  if (!result.aborted) bench_fail("reset_valid: the ID read held by rready was not cut by the control reset");
+
+  // both ports serve again
+  host_ready_percent = 100;
+  host_read(ADDRESS_ID, data);
+  host_read(ADDRESS_CONTROL, data);
+  requests = requests_by_channel.exists(0) ? requests_by_channel[0] : 0;
+  keyon_voice(0, region_block(0, 3000));
+  set_run(1);
+  start_frames();
+  wait_sweeps(2);
+  if (requests_by_channel[0] < requests + 2)
+    bench_fail($sformatf("reset_valid: channel 0 made %0d read requests after the resets, expected both halves",
+                         requests_by_channel[0] - requests));
+  quiesce();
+  check_counters();
+endtask
+
+// =============================================================================
 // Every channel through a stalled memory, a full queue and error responses
 // =============================================================================
 

@@ -29,5 +29,6 @@ lanes_taps_from_first_macro       5  lanes
 lanes_taps_from_first_macro       6  lanes
 test_mode_refill_skips_directory  4  test_mode
 test_mode_refill_writes_banks     4  test_mode
+reset_valid_unmasked              4  reset_valid
 CASES
 exit $status
