@@ -114,6 +114,7 @@ package voice_array_model_pkg;
     int        channel;
     int        half;
     bit [26:0] block;
+    bit        early;
     longint    pushed;
   } refill_request;
 
@@ -180,6 +181,9 @@ package voice_array_model_pkg;
     bit valid [CHANNELS][2];
     bit pending [CHANNELS][2];
     bit error [CHANNELS];
+
+    // first three words refilled ahead of the crossing, 6 lanes only
+    bit early [CHANNELS][2];
 
     // valid halves whose refill landed in test mode (section 7.7)
     bit stale [CHANNELS][2];
@@ -251,6 +255,9 @@ package voice_array_model_pkg;
     int     refills_banks_disabled [2];
     int     stale_plays_of [CHANNELS];
     int     three_block_windows;
+    int     early_other_plays;
+    int     early_home_waits;
+    int     early_other_waits;
     int     accumulator_saturations;
     int     keyons_applied;
     int     host_reads_checked;
@@ -280,6 +287,9 @@ package voice_array_model_pkg;
       foreach (underruns_of[c]) underruns_of[c] = 0;
       foreach (stale_plays_of[c]) stale_plays_of[c] = 0;
       three_block_windows = 0;
+      early_other_plays   = 0;
+      early_home_waits    = 0;
+      early_other_waits   = 0;
       foreach (counter[i]) begin
         counter[i]         = 0;
         counter_changed[i] = -1000;
@@ -310,6 +320,7 @@ package voice_array_model_pkg;
       foreach (valid[c, h]) begin
         valid[c][h]   = 0;
         pending[c][h] = 0;
+        early[c][h]   = 0;
         stale[c][h]   = 0;
       end
       foreach (error[c]) error[c] = 1;
@@ -499,7 +510,7 @@ package voice_array_model_pkg;
     function void evaluate_slot(int channel, longint when);
       bit [63:0] word0, word1, word2, word3, word4;
       int        position, step, next_position, pair;
-      bit        need_a, need_b, ready, played;
+      bit        need_a, need_b, ready, played, early_request;
       int        vacated, candidate;
       bit [26:0] fetch, next_fetch;
       bit [15:0] fraction, next_fraction;
@@ -549,11 +560,24 @@ package voice_array_model_pkg;
         else need_b = 1;
       end
       ready  = (!need_a || valid[channel][0]) && (!need_b || valid[channel][1]);
+
+      // At 6 lanes the window always reaches into the other half, and from 17
+      // within its own half into the block after the other half's, which the
+      // early refill has put into the first words of its own half.
+      if (LANES == 6) begin
+        int home, window_last;
+        bit home_ready, other_ready;
+        home        = position / HALF_SAMPLES;
+        window_last = position % HALF_SAMPLES + TAPS - 1;
+        home_ready  = valid[channel][home] && (window_last < RING_SAMPLES || early[channel][home]);
+        other_ready = valid[channel][1 - home] || early[channel][1 - home] && window_last <= 34;
+        ready       = home_ready && other_ready;
+        if (ready && !valid[channel][1 - home]) early_other_plays++;
+        if (!ready && valid[channel][home] && other_ready) early_home_waits++;
+        if (!ready && home_ready && !valid[channel][1 - home] && early[channel][1 - home]) early_other_waits++;
+      end
       played = ready;
       if (played && (need_a && stale[channel][0] || need_b && stale[channel][1])) stale_plays_of[channel]++;
-
-      // Above 20 taps a window can reach past the block after the other half
-      // (specification, section 7.6), and plays that part from the old block.
       if (played && position % HALF_SAMPLES + TAPS - 1 >= RING_SAMPLES) three_block_windows++;
 
       fraction  = word0[15:0];
@@ -633,6 +657,18 @@ package voice_array_model_pkg;
         if (!valid[channel][own] && !pending[channel][own]) candidate = own;
         else if (!valid[channel][1 - own] && !pending[channel][1 - own]) candidate = 1 - own;
       end
+
+      // early refill of the half that holds pos_n
+      early_request = 0;
+      if (LANES == 6 && candidate < 0) begin
+        int target;
+        target = next_position / HALF_SAMPLES;
+        if (next_position % HALF_SAMPLES >= 17 && valid[channel][target] && !early[channel][target] && !pending[channel][target] &&
+            (valid[channel][1 - target] || pending[channel][1 - target])) begin
+          candidate     = target;
+          early_request = 1;
+        end
+      end
       next_fetch = fetch;
 
       // A request is refused while 16 are queued or in flight. Near that
@@ -653,11 +689,12 @@ package voice_array_model_pkg;
         request.channel = channel;
         request.half    = candidate;
         request.block   = fetch;
+        request.early   = early_request;
         request.pushed  = when;
         expected_requests.push_back(request);
         outstanding.push_back(request);
         pending[channel][candidate] = 1;
-        next_fetch = (fetch == word2[63:37]) ? word2[31:5] : fetch + 27'd1;
+        if (!early_request) next_fetch = (fetch == word2[63:37]) ? word2[31:5] : fetch + 27'd1;
       end
 
       // write-back
@@ -733,12 +770,20 @@ package voice_array_model_pkg;
       if (!pending[request.channel][request.half])
         fail($sformatf("model: refill of channel %0d half %0d finds the half not pending", request.channel, request.half));
       pending[request.channel][request.half] = 0;
-      stale[request.channel][request.half] = item.banks_disabled;
+      if (request.early && !valid[request.channel][request.half])
+        fail($sformatf("model: early refill of channel %0d half %0d completes at edge %0d into a half that is not valid",
+                       request.channel, request.half, item.when));
+      if (request.early) stale[request.channel][request.half] |= item.banks_disabled;
+      else stale[request.channel][request.half] = item.banks_disabled;
       if (item.banks_disabled) refills_banks_disabled[request.half]++;
-      else for (int j = 0; j < 4; j++) ring[request.channel][4 * request.half + j] = item.words[64 * j +: 64];
-      if (item.first_response == RESPONSE_OKAY && item.second_response == RESPONSE_OKAY)
-        valid[request.channel][request.half] = 1;
-      else begin
+      else for (int j = 0; j < (request.early ? 3 : 4); j++) ring[request.channel][4 * request.half + j] = item.words[64 * j +: 64];
+      if (item.first_response == RESPONSE_OKAY && item.second_response == RESPONSE_OKAY) begin
+        if (request.early) early[request.channel][request.half] = 1;
+        else begin
+          valid[request.channel][request.half] = 1;
+          early[request.channel][request.half] = 0;
+        end
+      end else begin
         error[request.channel] = 1;
         bump(COUNTER_REFILL_ERROR, 1, item.when);
       end
@@ -860,6 +905,8 @@ package voice_array_model_pkg;
         valid[channel][1]   = 0;
         pending[channel][0] = 0;
         pending[channel][1] = 0;
+        early[channel][0]   = 0;
+        early[channel][1]   = 0;
         error[channel]      = 0;
         keyons_applied++;
         return;

@@ -308,6 +308,7 @@ module voice_array_tb;
   localparam int SAMPLES_MODERATE   = 0;
   localparam int SAMPLES_FULL_SCALE = 1;
   localparam int SAMPLES_CONSTANT   = 2;
+  localparam int SAMPLES_INDEXED    = 3;
 
   memory_burst  bursts [$];
   memory_error  error_blocks [bit [26:0]];
@@ -339,12 +340,22 @@ module voice_array_tb;
     return 27'((channel << 14) + offset);
   endfunction
 
+  // Each indexed sample holds the low bits of its block and its place in the
+  // block, so a sample taken from the wrong block shows in every tap.
+  function automatic bit [63:0] indexed_word(bit [31:0] address);
+    bit [63:0] word;
+    word[63:60] = 4'd6;
+    for (int i = 0; i < 5; i++) word[12 * i +: 12] = {1'b0, address[10:5], 5'(5 * address[4:3] + i)};
+    return word;
+  endfunction
+
   // Block-floating words: random mantissas, exponent by profile. Exponents
   // above 12 appear now and then to exercise the clamp.
   function automatic bit [63:0] memory_word(bit [31:0] address);
     bit [63:0] hash;
     bit [3:0]  exponent;
     if (sample_profile == SAMPLES_CONSTANT) return {4'd12, {5{12'h7FF}}};
+    if (sample_profile == SAMPLES_INDEXED) return indexed_word(address);
     hash = mix64(seed * 64'h9E37_79B9_7F4A_7C15 ^ {32'h0, address[31:3]});
     if (sample_profile == SAMPLES_FULL_SCALE) exponent = 4'(9 + hash[61:60]);
     else exponent = 4'(hash[62:60] % 7);
@@ -447,6 +458,8 @@ module voice_array_tb;
   bit        mix_ready_next = 0;
   int        mix_ready_percent = 100;
   int        mix_accept_budget = -1;
+  bit        capture_beats = 0;
+  bit [47:0] port_beats [$];
 
   // Near a drop point or a frame's first load the bench takes no beat, so the
   // order of the two is never in question.
@@ -462,6 +475,7 @@ module voice_array_tb;
 
   function automatic void mix_edge(longint tick);
     model.mix_edge(tick, mix_valid, mix_data, mix_last, mix_ready);
+    if (capture_beats && mix_valid === 1'b1 && mix_ready) port_beats.push_back(mix_data);
     if (mix_valid && mix_ready && mix_accept_budget > 0) mix_accept_budget--;
     mix_ready_next = 1;
     if (mix_ready_percent < 100 || mix_accept_budget >= 0) begin
@@ -1114,11 +1128,19 @@ module voice_array_tb;
     return 16'($rtoi(value * window * 32767.0));
   endfunction
 
+  // A set in which every tap has its own weight, none of them 0, so each
+  // sample of a window reaches the output
+  bit marked_taps = 0;
+
+  function automatic bit [15:0] marked_tap(int phase, int tap);
+    return 16'(256 + 48 * tap + 4 * (phase / 32));
+  endfunction
+
   // Group g holds taps LANES * g on, four to a macro word
   function automatic bit [63:0] coefficient_word(int phase, int group, int macro = 0);
     bit [63:0] word;
     for (int t = 4 * macro; t < 4 * macro + 4 && t < LANES; t++)
-      word[16 * (t % 4) +: 16] = sinc_tap(phase, LANES * group + t);
+      word[16 * (t % 4) +: 16] = marked_taps ? marked_tap(phase, LANES * group + t) : sinc_tap(phase, LANES * group + t);
     return word;
   endfunction
 
@@ -1324,22 +1346,23 @@ module voice_array_tb;
     trace = $test$plusargs("trace");
     random_state = mix64(seed + 64'h1234_5678) | 64'h1;
     case (test_name)
-      "workload":    test_workload();
-      "host":        test_host();
-      "loop":        test_loop();
-      "errors":      test_errors();
-      "mix":         test_mix();
-      "bist":        test_bist();
-      "reset_alone": test_reset_alone();
-      "reset_both":  test_reset_both();
-      "reset_valid": test_reset_valid();
-      "channels":    test_channels();
-      "test_mode":   begin
+      "workload":      test_workload();
+      "host":          test_host();
+      "loop":          test_loop();
+      "errors":        test_errors();
+      "mix":           test_mix();
+      "bist":          test_bist();
+      "reset_alone":   test_reset_alone();
+      "reset_both":    test_reset_both();
+      "reset_valid":   test_reset_valid();
+      "channels":      test_channels();
+      "test_mode":     begin
         test_mode_refill();
         test_test_mode();
       end
-      "lanes":       test_lanes();
-      default:       bench_fail($sformatf("bench: unknown test %s", test_name));
+      "lanes":         test_lanes();
+      "window_blocks": test_window_blocks();
+      default:         bench_fail($sformatf("bench: unknown test %s", test_name));
     endcase
     finish_run();
   end

@@ -1166,3 +1166,255 @@ task automatic test_lanes();
            LANES, channels, model.beats_nonzero, model.three_block_windows);
   if (model.beats_nonzero == 0) bench_fail("lanes: every beat was zero");
 endtask
+
+// =============================================================================
+// Windows that span three blocks
+// =============================================================================
+
+typedef struct {
+  int        channel;
+  bit [18:0] increment;
+  int        position;
+  bit [15:0] fraction;
+  bit [26:0] fetch;
+  bit [26:0] loop_start;
+  bit [26:0] loop_end;
+} window_voice;
+
+typedef struct {
+  longint    stream;
+  bit [15:0] fraction;
+  longint    low;
+  longint    band;
+  longint    level;
+  int        startup;
+} window_state;
+
+localparam bit [15:0] WINDOW_FREQUENCY  = 16'h3000;
+localparam bit [15:0] WINDOW_DAMPING    = 16'h6000;
+localparam bit [15:0] WINDOW_TARGET     = 16'hF000;
+localparam bit [15:0] WINDOW_RATE       = 16'h3000;
+localparam bit [15:0] WINDOW_GAIN_LEFT  = 16'h9000;
+localparam bit [15:0] WINDOW_GAIN_RIGHT = 16'h7000;
+
+// Sample `index` of the stream, counted from the key-on block, looping
+function automatic longint stream_sample(window_voice voice, longint index);
+  longint    block_index, loop_blocks, first_blocks;
+  bit [26:0] block;
+  int        offset;
+  block_index  = index / HALF_SAMPLES;
+  offset       = int'(index % HALF_SAMPLES);
+  first_blocks = longint'(voice.loop_end - voice.fetch) + 1;
+  loop_blocks  = longint'(voice.loop_end - voice.loop_start) + 1;
+  if (block_index < first_blocks) block = voice.fetch + 27'(block_index);
+  else block = voice.loop_start + 27'((block_index - first_blocks) % loop_blocks);
+  return decode_sample(memory_word({block, 5'b0} + 32'(8 * (offset / 5))), offset % 5);
+endfunction
+
+// One playing slot from the stream itself, with no ring or directory, after
+// the arithmetic of the slot. Returns the channel's beat.
+function automatic bit [47:0] window_slot(window_voice voice, inout window_state state);
+  longint acc, y, low_next, high, band_next, level_next, gain_left, gain_right, left, right, sum;
+  int     phase;
+  acc   = 0;
+  phase = int'(state.fraction[15:9]);
+  for (int t = 0; t < TAPS; t++)
+    acc += longint'($signed(marked_tap(phase, t))) * stream_sample(voice, state.stream + t);
+  y          = saturate((acc + (64'sd1 <<< 14)) >>> 15, 24);
+  low_next   = saturate(state.low + ((longint'(WINDOW_FREQUENCY) * state.band) >>> 16), 24);
+  high       = saturate(y - low_next - ((longint'(WINDOW_DAMPING) * state.band) >>> 15), 24);
+  band_next  = saturate(state.band + ((longint'(WINDOW_FREQUENCY) * high) >>> 16), 24);
+  level_next = state.level + (((longint'(WINDOW_TARGET) - state.level) * longint'(WINDOW_RATE)) >>> 16);
+  gain_left  = (level_next * longint'(WINDOW_GAIN_LEFT)) >>> 16;
+  gain_right = (level_next * longint'(WINDOW_GAIN_RIGHT)) >>> 16;
+  left       = (low_next * gain_left) >>> 16;
+  right      = (low_next * gain_right) >>> 16;
+  sum        = longint'(state.fraction) + longint'(voice.increment);
+  state.stream   += sum >>> 16;
+  state.fraction = 16'(sum);
+  state.low      = low_next;
+  state.band     = band_next;
+  state.level    = level_next;
+  return beat_of(saturate(left, 32), saturate(right, 32));
+endfunction
+
+// Every window start from 16 to 19 and 36 to 39 is played, with steps of 0
+// to 4, and some steps jump from 16 to 20 and from 36 to 40. Each voice has a
+// mix pair of its own, so its beat is judged against the stream directly.
+task automatic test_window_blocks();
+  window_voice  voices [$];
+  window_state  states [$];
+  voice_setting setting;
+  longint       start;
+  int           played_at [RING_SAMPLES];
+  int           skips_a, skips_b, checked, frames, channel;
+  int           other_plays, home_waits, other_waits;
+  bit [47:0]    expected [BEATS];
+  int           window_from [BEATS];
+  int           previous_from [BEATS];
+  bit [47:0]    seen;
+  bit [18:0]    increments [12];
+  int           positions [12];
+  bit [15:0]    fractions [12];
+  watchdog_limit = 400_000;
+  memory_latency = 24;
+  sample_profile = SAMPLES_INDEXED;
+  marked_taps    = 1;
+  bring_up(32);
+
+  increments = '{19'h10000, 19'h10000, 19'h38000, 19'h40000, 19'h40000, 19'h40000,
+                 19'h40000, 19'h30000, 19'h0C000, 19'h20000, 19'h2C000, 19'h14000};
+  positions  = '{0, 14, 0, 12, 13, 14, 15, 11, 15, 15, 10, 16};
+  fractions  = '{16'h4000, 16'h4000, 16'h4000, 16'h0000, 16'h8000, 16'hC000,
+                 16'h4000, 16'h8000, 16'h4000, 16'hC000, 16'h4000, 16'hC000};
+  for (int i = 0; i < 12; i++) begin
+    window_voice voice;
+    window_state state;
+    voice.channel    = 41 * i;
+    voice.increment  = increments[i];
+    voice.position   = positions[i];
+    voice.fraction   = fractions[i];
+    voice.fetch      = region_block(voice.channel, 100 + 7 * i);
+    voice.loop_start = voice.fetch;
+    voice.loop_end   = voice.fetch + 27'd4;
+    setting.fetch      = voice.fetch;
+    setting.loop_start = voice.loop_start;
+    setting.loop_end   = voice.loop_end;
+    setting.increment  = voice.increment;
+    setting.pair       = 4'(i);
+    setting.frequency  = WINDOW_FREQUENCY;
+    setting.damping    = WINDOW_DAMPING;
+    setting.target     = WINDOW_TARGET;
+    setting.rate       = WINDOW_RATE;
+    setting.gain_left  = WINDOW_GAIN_LEFT;
+    setting.gain_right = WINDOW_GAIN_RIGHT;
+    setting.fraction   = 16'h0;
+    load_voice(voice.channel, setting);
+    host_write(state_address(voice.channel, 0, 0), {10'h0, 6'(voice.position), voice.fraction});
+
+    // The first slot fetches half A and the second half B, so the window
+    // first plays in the second slot if it fits in half A, else in the third.
+    state          = '{default: 0};
+    state.stream   = voice.position;
+    state.fraction = voice.fraction;
+    state.startup  = (voice.position + TAPS - 1 >= HALF_SAMPLES) ? 2 : 1;
+    voices.push_back(voice);
+    states.push_back(state);
+  end
+  foreach (played_at[r]) played_at[r] = 0;
+  foreach (window_from[p]) window_from[p] = -1;
+  skips_a = 0;
+  skips_b = 0;
+  checked = 0;
+
+  capture_beats = 1;
+  port_beats.delete();
+  set_run(1);
+  start_frames();
+  for (frames = 0; frames < 30; frames++) begin
+    wait_next_sweep(start);
+    foreach (expected[p]) begin
+      expected[p]      = 48'h0;
+      previous_from[p] = window_from[p];
+      window_from[p]   = -1;
+    end
+    foreach (voices[i]) begin
+      int from, to;
+      if (frames < states[i].startup) continue;
+      from           = int'(states[i].stream % RING_SAMPLES);
+      expected[i]    = window_slot(voices[i], states[i]);
+      to             = int'(states[i].stream % RING_SAMPLES);
+      window_from[i] = from;
+      played_at[from]++;
+      if (from == 16 && to == 20) skips_a++;
+      if (from == 36 && to == 0) skips_b++;
+      checked++;
+    end
+    while (port_beats.size() < BEATS && cycle < start + BEAT_LOAD_EDGE + 200) step();
+    if (port_beats.size() < BEATS) begin
+      bench_fail($sformatf("window_blocks: %0d beats of the frame at edge %0d reached the port", port_beats.size(), start));
+      return;
+    end
+    // A beat shows the window of the slot before through the filter, so both
+    // window starts are reported.
+    for (int p = 0; p < BEATS; p++) begin
+      seen = port_beats.pop_front();
+      if (seen != expected[p])
+        bench_fail($sformatf("window_blocks: frame %0d (sweep edge %0d) beat %0d is 0x%012h, the stream gives 0x%012h (channel %0d, windows from ring positions %0d and %0d)",
+                             frames, start, p, seen, expected[p], (p < voices.size()) ? voices[p].channel : -1,
+                             previous_from[p], window_from[p]));
+    end
+  end
+  capture_beats = 0;
+  quiesce();
+  check_counters();
+
+  $display("window_blocks: %0d lanes, %0d slots judged against the stream, starts 16 to 19: %0d %0d %0d %0d, 36 to 39: %0d %0d %0d %0d",
+           LANES, checked, played_at[16], played_at[17], played_at[18], played_at[19],
+           played_at[36], played_at[37], played_at[38], played_at[39]);
+  $display("window_blocks: %0d steps from 16 to 20, %0d from 36 to 40, %0d slots played a window over three blocks",
+           skips_a, skips_b, model.three_block_windows);
+  for (int r = 17; r < RING_SAMPLES; r += 20)
+    for (int k = 0; k < 3; k++)
+      if (played_at[r + k] == 0) bench_fail($sformatf("window_blocks: no window started at ring position %0d", r + k));
+  if (skips_a == 0 || skips_b == 0) bench_fail("window_blocks: no step from 16 to 20 or from 36 to 40");
+
+  // Six voices go on with every burst returning after four frames, so that
+  // windows wait for their early refill, play from the early words of the
+  // other half and wait once they reach past them. The model judges these
+  // frames alone.
+  for (int i = 6; i < voices.size(); i++) host_write(state_address(voices[i].channel, 0, 1), {5'b00000, voices[i].fetch});
+  other_plays    = model.early_other_plays;
+  home_waits     = model.early_home_waits;
+  other_waits    = model.early_other_waits;
+  memory_latency = 4 * FRAME_CYCLES + 600;
+  start_frames();
+  wait_sweeps(20);
+  drain();
+  memory_latency = 24;
+  other_plays    = model.early_other_plays - other_plays;
+  home_waits     = model.early_home_waits - home_waits;
+  other_waits    = model.early_other_waits - other_waits;
+  if (LANES == 6) begin
+    $display("window_blocks: with a slow memory, %0d slots played from the early words of the other half, %0d waited for their own early refill and %0d for the other half in full",
+             other_plays, home_waits, other_waits);
+    if (other_plays == 0 || home_waits == 0 || other_waits == 0)
+      bench_fail("window_blocks: the slow memory did not reach every case of the 6-lane slot rule");
+  end
+  for (int i = 0; i < 6; i++) host_write(state_address(voices[i].channel, 0, 1), {5'b00000, voices[i].fetch});
+
+  // A key-on clears the early bits. Channel 500 stops at 17 with half A
+  // early refilled and is keyed on again at 20, where its window needs the
+  // first words of half A, so it must wait for a refill of half A.
+  if (LANES == 6) begin
+    bit [26:0] fetch;
+    int        underruns;
+    channel = 500;
+    fetch   = region_block(channel, 300);
+    setting.fetch      = fetch;
+    setting.loop_start = fetch;
+    setting.loop_end   = fetch + 27'd4;
+    setting.increment  = 19'h10000;
+    setting.pair       = 4'd12;
+    load_voice(channel, setting);
+    host_write(state_address(channel, 0, 0), {10'h0, 6'd16, 16'h4000});
+    start_frames();
+    wait_sweeps(3);
+    drain();
+    model_catch_up();
+    if (!model.early[channel][0] || !model.valid[channel][0] || model.pending[channel][0] || model.state[0][channel][21:16] != 6'd17)
+      bench_fail($sformatf("window_blocks: channel %0d is not at 17 with half A early refilled before its key-on", channel));
+    keyon_voice(channel, fetch + 27'd2);
+    host_write(state_address(channel, 0, 0), {10'h0, 6'd20, 16'h4000});
+    model_catch_up();
+    underruns = model.underruns_of[channel];
+    start_frames();
+    wait_sweeps(4);
+    drain();
+    if (model.underruns_of[channel] != underruns + 2)
+      bench_fail($sformatf("window_blocks: channel %0d underran %0d times after its key-on, expected the two of start-up",
+                           channel, model.underruns_of[channel] - underruns));
+  end
+  quiesce();
+  check_counters();
+endtask

@@ -4,7 +4,7 @@
 
 BENCH_CHECKS  = $(CHECKS)/bench
 BENCH_LANES  ?= 3 5 6
-LANE_TESTS   ?= lanes test_mode loop errors
+LANE_TESTS   ?= lanes test_mode loop errors window_blocks
 
 .PHONY: check-lanes test-bench-faults
 

@@ -67,6 +67,6 @@ for test in $tests; do
         echo "FAIL lanes=$lanes test=$test (log $log)"
         status=1
     fi
-    grep -h "^lanes:\|^test_mode:" "$log"
+    grep -h "^lanes:\|^test_mode:\|^window_blocks:" "$log"
 done
 exit $status

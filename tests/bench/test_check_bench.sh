@@ -24,11 +24,14 @@ while read -r name lanes tests; do
         echo "PASS $name was caught"
     fi
 done <<CASES
-lanes_decoder_group_step          3  lanes
-lanes_taps_from_first_macro       5  lanes
-lanes_taps_from_first_macro       6  lanes
-test_mode_refill_skips_directory  4  test_mode
-test_mode_refill_writes_banks     4  test_mode
-reset_valid_unmasked              4  reset_valid
+lanes_decoder_group_step              3  lanes
+lanes_taps_from_first_macro           5  lanes
+lanes_taps_from_first_macro           6  lanes
+test_mode_refill_skips_directory      4  test_mode
+test_mode_refill_writes_banks         4  test_mode
+reset_valid_unmasked                  4  reset_valid
+window_blocks_early_writes_last_word  6  window_blocks
+window_blocks_early_words_unlimited   6  window_blocks
+window_blocks_keyon_keeps_early       6  window_blocks
 CASES
 exit $status
