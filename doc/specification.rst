@@ -819,7 +819,7 @@ LANES  T   New half needed   First slot that can   Slack beyond the one-frame
 
 At 6 lanes a window whose start r = w - 20h within its half h lies at 17 to 19
 spans three blocks. It needs samples r to 19 of half h, all of the other half,
-and the first r + 3 samples of the block that follows the other half's. Those
+and the first r - 16 samples of the block that follows the other half's. Those
 belong in the first word of half h, whose last word ``cache[4h + 3]`` still holds
 samples 15 to 19 of its own block. Half h is therefore refilled twice with the
 same block:
