@@ -523,7 +523,10 @@ proc port_registers {} {
     }
     set registers [dict create]
     foreach pin $pins {
-        set inst [[sta::sta_to_db_pin $pin] getInst]
+        # rst_n and ctrl_rst_n reach the AXI valid outputs through gates alone
+        set term [sta::sta_to_db_pin $pin]
+        if {$term eq "NULL"} continue
+        set inst [$term getInst]
         if {$inst eq "NULL" || ![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
         if {[[$inst getMaster] getName] eq [lindex $clock_gate_cell 0]} continue
         set clock [$inst findITerm CLK]
