@@ -111,9 +111,17 @@ set_output_delay {*}$core_outside -min $port_min    [get_ports {bist_done bist_f
 set_input_delay {*}$core_outside 0.0 [get_ports rst_n]
 set_input_delay {*}$ctrl_outside 0.0 [get_ports ctrl_rst_n]
 
-# rst_n and ctrl_rst_n are asynchronous. Each reaches the first stage of its
-# three-stage synchronizer and the gates that hold its port's AXI valid outputs
-# low, so the pin's delay is bounded to one core period and the hold check,
-# which has no meaning here, is dropped.
+# rst_n and ctrl_rst_n are asynchronous, and the only registers that they
+# reach are the first stages of their three-stage synchronizers, so the
+# pin-to-flop delay is bounded to one core period and the hold check, which
+# has no meaning here, is dropped.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ctrl_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ctrl_rst_n}]
+
+# Each pin also holds its port's AXI valid outputs low through one gate. That
+# path is not timed. The partner port is reset by the same pin and samples
+# nothing while it is low, and when the pin rises the register behind the gate
+# is still cleared by the domain reset, so the output stays low. The bench
+# (test=reset_valid) checks the outputs at every edge while the pins are low.
+set_false_path -from [get_ports rst_n] -to [get_ports m_axi_arvalid]
+set_false_path -from [get_ports ctrl_rst_n] -to [get_ports {s_axil_bvalid s_axil_rvalid}]
