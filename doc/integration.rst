@@ -56,15 +56,17 @@ tree, and the chip's last clock buffer must drive it.
 The sample memory controller's port must be reset by the same signal, because
 bursts in flight cannot be matched to requests once the block's queue has been
 cleared. The block samples ``rst_n`` through its own synchronizer and accepts an
-asynchronous edge, and ``m_axi_arvalid`` is low while ``rst_n`` is low. The AXI4
-protocol requires ARESETn to be released
-synchronously to the clock (AMBA AXI and ACE Protocol Specification, section
-A3.1.2), so the chip must release ``rst_n`` on a ``clk`` edge. If the memory controller
+asynchronous edge. ``m_axi_arvalid`` is low while ``rst_n`` is low, through a
+gate whose path from the pin is not timed and has no arc in the timing model.
+The AXI4 protocol requires ARESETn to be released synchronously to the clock
+(AMBA AXI and ACE Protocol Specification, section A3.1.2), so the chip must
+release ``rst_n`` on a ``clk`` edge. If the memory controller
 needs a longer reset than the block, its own minimum applies.
 
 ``ctrl_rst_n`` resets the control domain. The AXI4-Lite slave answers nothing
 while it is low, and an access that it had accepted before the reset is dropped
-without a response. The host's AXI4-Lite port must therefore be reset with
+without a response. ``s_axil_bvalid`` and ``s_axil_rvalid`` are held low by the
+pin in the same way. The host's AXI4-Lite port must therefore be reset with
 ``ctrl_rst_n``, or be idle while it is low.
 
 Both resets must be held low with both clocks running for at least the minimum

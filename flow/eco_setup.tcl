@@ -66,6 +66,29 @@ proc read_extraction {source title} {
 read_extraction $::env(ROUTE_SPEF) "routed database before repair"
 
 # ------------------------------------------------------------------------------
+# Clock cells held in place
+# ------------------------------------------------------------------------------
+
+# Legalization after a repair moved trunk and spine buffers aside for hold
+# buffers, and the detailed route of their nets then stopped with DRT-0206
+# (pins not visited on the trunk, spine, hub and root nets in trial r31). A
+# moved clock cell would also undo the balance of the tree, so every cell
+# that drives a clock net keeps its place from here on.
+set held_clock_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isFixed]} continue
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {[$term isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            $inst setPlacementStatus FIRM
+            incr held_clock_cells
+            break
+        }
+    }
+}
+puts "clock cells held in place: $held_clock_cells"
+
+# ------------------------------------------------------------------------------
 # Routing of changed nets
 # ------------------------------------------------------------------------------
 

@@ -181,21 +181,27 @@ counts are kept working. The table below gives, for each count, the cells after
 synthesis without the ABC buffers (as counted above) from
 `make synth LANES=N BUILD=build/lanes/synth_N` on the frozen RTL, and the bench from
 `make check-lanes`, which builds the design and the reference model at that
-count and runs `test=lanes`, `test=test_mode`, `test=loop` and `test=errors`.
-At 4 lanes the bench is sign-off's, and the count matches the one above.
+count and runs `test=lanes`, `test=test_mode`, `test=loop`, `test=errors` and
+`test=window_blocks`. The last plays windows that start at 17 to 19 within a
+half and compares every mix beat with one computed from the loop's samples.
+At 4 lanes the bench is sign-off's, and the count matches the one above. At
+6 lanes the early refills add 1,040 directory and queue flops, and the cells
+exceed the 64,000 of the size bar, which sign-off applies at 4 lanes.
 
 | LANES | Taps | Macros | Cells | Flops | Bench |
 |---|---|---|---|---|---|
-| 3 | 12 | 14 | 49,621 | 10,573 | 4 of 4 runs pass |
-| 4 | 16 | 14 | 52,407 | 10,724 | 14 of 14 sign-off items pass |
-| 5 | 20 | 15 | 57,048 | 11,137 | 4 of 4 runs pass |
-| 6 | 24 | 15 | 59,797 | 11,292 | 4 of 4 runs pass |
+| 3 | 12 | 14 | 49,073 | 10,573 | 5 of 5 runs pass |
+| 4 | 16 | 14 | 53,376 | 10,724 | SIGNOFF_BENCH |
+| 5 | 20 | 15 | 56,221 | 11,137 | 5 of 5 runs pass |
+| 6 | 24 | 15 | 64,189 | 12,352 | 5 of 5 runs pass |
 
 `make test-bench-faults` plants a fault in a copy of the RTL for each of these
 runs (a decoder stepping four samples a group at 3 lanes, the fifth and sixth
-taps read from the first coefficient macro at 5 and 6 lanes, and a test-mode
-refill that skips the directory or writes the banks) and fails unless the bench
-catches every one.
+taps read from the first coefficient macro at 5 and 6 lanes, a test-mode
+refill that skips the directory or writes the banks, AXI valid outputs left
+unmasked in reset, and at 6 lanes an early refill that writes the half's last
+word, a window that takes more than the first 15 samples of an early half, or
+early bits kept over a key-on) and fails unless the bench catches every one.
 
 ## Known weaknesses
 
@@ -251,12 +257,10 @@ These were found by the runs or by reading, and are not yet answered.
   `cache[3]` on the final netlist (`make test-check-bist-netlist`). The RTL
   stuck runs are not part of the netlist simulations, and no coupling or
   address fault is injected.
-- At 6 lanes a window that starts at ring position 17 to 19 (or 37 to 39)
-  reaches one to three samples of the next block before the vacated half can
-  be refilled. The slot rule of the specification (section 5) plays them from
-  the block that the half still holds, 40 samples back (13 of the slots of
-  `test=lanes` at 6 lanes). The runs at 6 lanes pass because the reference
-  model follows the same rule.
+- At 6 lanes no run has an early refill refused by a full queue or answered
+  with an error, and `test=channels`, which is not among the runs of `make
+  check-lanes`, fails its own check that a request was refused with the
+  memory stalled.
 - A refill that lands while `test_mode` is high sets its half valid although
   its bank writes are lost (specification, section 7.7), so the channel later
   plays 20 samples of the old block with no count or error bit. The frozen RTL
