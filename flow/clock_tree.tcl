@@ -2,9 +2,9 @@
 # clock_tree.tcl  Clock slew repair and balance of the core tree
 # ==============================================================================
 
+# Trunk nets are known by the names that the trunk's buffers give them
 proc clock_trunk_net {net} {
-    set rule [$net getNonDefaultRule]
-    return [expr {$rule ne "NULL" && [$rule getName] eq "clock_trunk"}]
+    return [regexp {^clock_(root|hub|trunk_\d+_|spine_\d+_(north|south)_)net_} [$net getName]]
 }
 
 # A clock buffer in front of the given loads. insert_buffer makes its

@@ -359,12 +359,10 @@ lappend trunk_nets [[$buffer findITerm X] getNet]
 set buffer [buffer_loads $clock_root_buffer [sta::find_pin [$buffer getName]/A] [list $port_x $clock_root_offset] clock_root]
 lappend trunk_nets [[$buffer findITerm X] getNet]
 
-# Trunk nets are routed twice as wide and twice as far from their neighbours
-create_ndr -name clock_trunk -width $clock_trunk_width -spacing $clock_trunk_spacing
-set trunk_rule [[ord::get_db_block] findNonDefaultRule clock_trunk]
-foreach net $trunk_nets {
-    $net setNonDefaultRule $trunk_rule
-}
+# The trunk nets take the default width and spacing. Under a rule of twice
+# both, the eco stage's detailed reroute stopped with DRT-0206 on every trunk
+# net that its repair iterations had ripped up (trials t8, t13 and r31), with
+# no trunk cell moved.
 puts "clock trunk: [llength $trunk_nets] nets, [llength $region_roots] region roots, [llength $tree_nets] region tree roots"
 
 # ------------------------------------------------------------------------------

@@ -18,10 +18,6 @@ set clock_region_penalty    20
 set clock_macro_clearance   15
 set clock_root_offset       20
 
-# Trunk rule, twice the width and spacing of Metal2 to Metal5 (um)
-set clock_trunk_width       {Metal1 0.16 Metal2 0.40 Metal3 0.40 Metal4 0.40 Metal5 0.40 TopMetal1 1.64 TopMetal2 2.00}
-set clock_trunk_spacing     {Metal1 0.18 Metal2 0.42 Metal3 0.42 Metal4 0.42 Metal5 0.42 TopMetal1 1.64 TopMetal2 2.00}
-
 # Region trees
 set clock_buffers           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_cluster_size      8
