@@ -104,7 +104,22 @@ proc placement_snapshot {} {
 # are routed again.
 proc reroute_changes {before} {
     global stage_dir route_arguments
+
+    # A held clock cell that was resized is legalized with the rest, since
+    # its larger master can overlap a held neighbour, and then held again.
+    set resized {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "FIRM" || ![dict exists $before $name]} continue
+        if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+            $inst setPlacementStatus PLACED
+            lappend resized $inst
+        }
+    }
     detailed_placement
+    foreach inst $resized {
+        $inst setPlacementStatus FIRM
+    }
     set touched [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
