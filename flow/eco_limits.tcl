@@ -174,8 +174,17 @@ dict for {name entry} $overloaded {
         set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
         lappend loads [list $distance $x $y "[[$term getInst] getName]/[[$term getMTerm] getName]"]
     }
+    # A net that drives only its port gets the next drive strength
     if {![llength $loads]} {
-        puts "capacitance: $name has no cell loads"
+        set inst   [$driver getInst]
+        set master [[$inst getMaster] getName]
+        set larger [next_drive $master]
+        if {$larger eq {}} {
+            error "capacitance: $name drives only its port, and [$inst getName] is the largest $master"
+        }
+        replace_cell [$inst getName] $larger
+        puts "capacitance: $name drives only its port, [$inst getName] $master -> $larger"
+        incr limit_buffers
         continue
     }
     set loads [lsort -integer -index 0 $loads]
