@@ -75,6 +75,8 @@ def is_lockup(instance):
 # Clock edge of each flop
 # ------------------------------------------------------------------------------
 
+# The control clock's tree starts with delay cells, which pass the edge as
+# buffers do.
 def falling_edge(instance):
     net = instances[instance][1].get("CLK")
     inverted = False
@@ -84,7 +86,7 @@ def falling_edge(instance):
         if cell.startswith("sg13g2_inv_"):
             inverted = not inverted
             net = pins.get("A")
-        elif cell.startswith("sg13g2_buf_"):
+        elif cell.startswith(("sg13g2_buf_", "sg13g2_dlygate")):
             net = pins.get("A")
         elif cell == "sg13g2_slgcp_1":
             net = pins.get("CLK")
