@@ -313,7 +313,7 @@ of the Voice array specification, section 8.4.
 |      |                                          |          | three clock buffers.                   |                                    |
 +------+------------------------------------------+----------+----------------------------------------+------------------------------------+
 | D3   | The clock tree was the builder's stock   | high     | A designed tree (section 9.6): a trunk | Run r30 clock tree: on the         |
-|      | clusters with patches: 3,834 cells for   |          | under a non-default rule from clk      | placement estimate (t12) 0.496 ns  |
+|      | clusters with patches: 3,834 cells for   |          | from clk                               | placement estimate (t12) 0.496 ns  |
 |      | 10,655 sinks, insertion 2.31 to 3.78 ns  |          | through the gaps, 16 regions with      | spread, 0.221 ns worst slew, 3,072 |
 |      | with 1.47 ns of spread at slow, 0.420 ns |          | local roots for gates, ungated         | buffers and 12 inverters; routed   |
 |      | of clock slew, and a 55-buffer delay     |          | registers, each macro and the          | (t13) 0.614 ns spread, 0.327 ns    |

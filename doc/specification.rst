@@ -1333,10 +1333,9 @@ the regions of trial t7, with every sink coloured by its region.
 
    Figure 9.6. Trunk, spines and region roots, with the sinks of each region
 
-The trunk cells are ``sg13g2_buf_16`` buffers, and the trunk nets carry the
-non-default rule ``clock_trunk`` of twice the width and twice the spacing of
-Metal2 to Metal5 (0.40 um wide, 0.42 um apart). The trunk's parts are listed
-below, in the order in which the clock passes them.
+The trunk cells are ``sg13g2_buf_16`` buffers, and the trunk nets take the
+default width and spacing. The trunk's parts are listed below, in the order in
+which the clock passes them.
 
 ==============  ===================================  ==============================================
 Part            Place                                Drives
