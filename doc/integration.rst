@@ -57,7 +57,9 @@ The sample memory controller's port must be reset by the same signal, because
 bursts in flight cannot be matched to requests once the block's queue has been
 cleared. The block samples ``rst_n`` through its own synchronizer and accepts an
 asynchronous edge. ``m_axi_arvalid`` is low while ``rst_n`` is low, through a
-gate whose path from the pin is not timed and has no arc in the timing model.
+gate. The timing models carry that path as a combinational arc, and the block's
+constraints declare it false, since no edge samples the output while the pin is
+low.
 The AXI4 protocol requires ARESETn to be released synchronously to the clock
 (AMBA AXI and ACE Protocol Specification, section A3.1.2), so the chip must
 release ``rst_n`` on a ``clk`` edge. If the memory controller

@@ -10,27 +10,30 @@ the host loads state and coefficients over AXI4-Lite. The block is one flat
 hard macro in IHP SG13G2 at 117.5 MHz, with 14 `RM_IHPSG13_1P_512x64_c2_bm_bist`
 macros, full scan and memory BIST.
 
-![Voice array as routed, run r29 (the same layout as the release run r27): cache macros in two pair rows, state and coefficient macros in the south row, the refill logic in the west strip and the decoder, directory and mix accumulators in the east column](runs/layout.png)
+![Voice array as routed, run r31: cache macros in two pair rows, state and coefficient macros in the south row, the refill logic in the west strip and the decoder, directory and mix accumulators in the east column](runs/layout.png)
 
 `make signoff` rebuilds the block from a clean checkout to a routed GDS and
-runs the whole `signoff` run and every own check. Release 1.0 is commit
-11673db, built by run r27, and the closing run r29 (`make signoff` of commit
-c31aec8 in a fresh clone with an empty HOME and an empty build folder)
-repeated it with **SIGNOFF PASS** (30 checks passed; lock, frozen, levels and
-faults not applicable), `--release` **SIGNOFF PASS**, and every own check
-passing (`runs/r29_closing_run.rst`). The release notes are
-`doc/release_notes.rst`. The RTL is frozen (below).
+runs the whole `signoff` run and every own check. The present layout is run
+r31: the flow of commit 7c63152 from synthesis to GDS, then `make signoff`
+on that build with `--record` added to the `signoff` run
+(`runs/r31_rtl_mends.rst`). It carries the RTL mends of the AXI valid outputs
+in reset and of the 6-lane windows over three blocks (RTL a965416), and the
+flow of the release 1.1 work: the designed clock tree, the reinforced grid,
+the corrected current model, hold budgets of -0.15 ns and the eco stage's
+hold repair after its last reroute. Its sign-off fails on the clock check
+(Status, below) and on rebuilt, because the committed views were release
+1.0's until r31's were committed after it. lock, design, size, structure,
+placement, grid, equiv, antenna, bench, crossings, parasitics, electrical,
+slack, corners, macros, coverage, constrained, exceptions, sdc, routing,
+power, lvs, rtl, ir, gatesim and mutants pass. DRC, record, levels, goals and
+faults had not reported when this was written. The commits after 7c63152
+change only documents, the committed views and the scan-chain tracer of the
+own checks.
 
-The commits after c31aec8 change the flow, the constraints and the load-case
-check for release 1.1: a designed clock tree with a trunk, a reinforced
-grid, a corrected current model with the propagated workload judged again,
-hold budgets of -0.15 ns at every interface, a hold repair after the eco
-stage's last reroute, and GDS and SPEF without dates (Release 1.1 work,
-below). They have been judged on trial databases only (run records r30). No
-`make signoff` of the present commit has been run, and in the last trial of
-the whole flow (t8) the eco stage stopped in its first detailed reroute with
-DRT-0206, so release 1.1 is not built and not signed off, and the figures of
-the targets table below are release 1.0's.
+Release 1.0 is commit 11673db, built by run r27, and the closing run r29
+(`make signoff` of commit c31aec8) repeated it with **SIGNOFF PASS** and
+`--release` **SIGNOFF PASS** (`runs/r29_closing_run.rst`). The release notes
+are `doc/release_notes.rst`. Release 1.1 is not built.
 
 ## Release 1.0
 
@@ -66,23 +69,21 @@ and the fast cell delays, and both pass at each corner. The closing run r29,
 `make signoff` of commit c31aec8 with all of these checks, repeated r27's
 database and passed every one of them.
 
-## Release 1.1 work
+## Clock tree and eco stage of r31
 
-The figures below come from trial databases of the present flow (run records
-`runs/r30_clock_tree.rst`, `runs/r30_grid_trial.rst`,
-`runs/r30_current_model.rst` and `runs/r30_eco_hold.rst`), not from a
-`make signoff` run.
+The designed tree of the release 1.1 work, routed and signed off for the
+first time in r31, against its own targets. Clock figures are from
+`make report-clock-tree` on r31's final database with its extracted
+parasitics.
 
-| Item | Target | Trial result | Trial |
-|---|---|---|---|
-| core_clk sink spread at slow | at most 0.5 ns, routed | 0.614 ns routed (2.504 to 3.118 ns), 0.351 ns at fast; 0.496 ns on the placement estimate | t13 (routed), t12 (estimate) |
-| Clock-path slew at slow | 0.30 ns, every tree pin (constraints, clock report) | core_clk 0.327 ns routed (4 pins over), ctrl_clk 0.498 ns at its root; 0.221 ns on the estimate | t13, t12 |
-| Insertion delay at slow | aim 2.5 ns | 2.80 ns mean, 3.12 ns latest routed | t13 |
-| Clock cells | designed leaves of at most 8 sinks | 3,072 buffers and 12 inverters against r29's 2,758 and 1,076 | t12 |
-| Propagated RTL workload, 1.25 x | 2% drop, 70% of the DC limit | 1.16% and 59.0% with the corrected current model on r29's grid; 1.63% and 65.6% (VSS rail) with the check before its correction on the new grid, routed with release 1.0's tree, every other source passing too | r30 current model, r30 grid trial |
-| Hold after the eco stage | +0.03 ns in every mode | shift +0.038 ns at fast, func and bist +0.138 ns, on r29's route | r30 eco hold |
-| Setup after the eco stage | +0.05 ns | +0.061 ns (func), +0.075 ns (bist) on r29's route | r30 eco hold |
-| Whole flow on the new grid and tree | routed, eco, GDS | route with no violation; eco stage stops with DRT-0206, also with the trunk's rule cleared, the clashing nets renamed or the budgets at 0.0 ns | t8, t13, t8b, t8c, t8d |
+| Item | Target | r31 |
+|---|---|---|
+| core_clk sink spread | at most 0.5 ns, routed | 1.207 ns at slow (2.616 to 3.823 ns), 0.649 ns at fast |
+| Clock-path slew at slow | 0.30 ns at every tree pin (constraints, clock report) | core_clk 0.471 ns (14 pins over), ctrl_clk 0.340 ns at its root buffer's input, scan_clk 15 pins over |
+| Insertion delay at slow | aim 2.5 ns | core_clk 2.899 ns mean, 3.823 ns latest; ctrl_clk 3.037 ns mean |
+| Clock cells | leaves of at most 8 sinks | 3,147 buffers, 12 inverters and 127 gates on core_clk; 44 buffers and 2 gates on ctrl_clk |
+| Sign-off clocks | port registers within 0.5 ns of the mean; clock-pin slew 150 ps at typical | fail: 0.533 ns (4 of 246 port registers), 181 ps at typical (17 pins) |
+| Whole flow on the new grid and tree | routed, eco, GDS | passes, after the changes of attempts a to c of the run record (reset pins among the port registers, false paths through the reset gates, trunk at the default width, clock cells held in the eco stage, port-only nets upsized) |
 
 ## Targets and results
 
@@ -127,7 +128,11 @@ r21 is `make signoff` of commit 669110e (`runs/r21_closing_attempt.rst`).
 
 ## RTL freeze
 
-The RTL is frozen at commit 30ded86. The die is 3,177.60 x 1,999.62 um and the
+The RTL is frozen at commit a965416. It changed after the first freeze
+(30ded86) for two faults that cases run against the requirements found: the
+AXI valid outputs during a reset and the 6-lane windows that span three blocks
+(run record r31). The outline, macros and taps did not change. The die is
+3,177.60 x 1,999.62 um and the
 core 3,157.44 x 1,976.94 um from (10.08, 11.34), at 51.9% utilization after
 floorplan and 1.60:1. The ten supply taps are TopMetal1 block pins, 10 um wide
 and 10 um deep at the die edge, centred at the x positions below (um from the
@@ -146,33 +151,29 @@ a review finding or a failing test.
 ## Status
 
 Release 1.0 (r27) and the closing run r29 are signed off with every own
-check passing. Release 1.1 is in progress, and `signoff/pending` lists what
-the trials leave open:
+check passing. The present layout r31 is not signed off, and
+`signoff/pending` lists what it leaves open:
 
+- Sign-off's clock check fails on r31. Four port registers of the core
+  clock (`beat_data`) lie up to 0.533 ns from the mean at slow against
+  0.5 ns, and 17 clock pins of control-domain leaves reach 181 ps at typical
+  against 150 ps. The eco stage upsizes a slow leaf's driver once and does
+  not split the leaf again when the larger driver is still slow.
 - The designed clock tree meets its spread and slew limits on the placement
-  estimate only. Routed (t13) it spreads 0.614 ns at slow, four pins see up
-  to 0.327 ns of slew, the root of ctrl_clk sees 0.498 ns, and ctrl_clk's
-  mean arrives 0.29 ns after the core clock's. These figures are optimistic,
-  since a clash of net and instance names, fixed since, left 157 clock
-  drivers of t13 partly without parasitics. A balance on the routed
-  lengths in the global route stage stopped with EST-0104 in two attempts
-  (t14, t15). The insertion delay, 2.80 ns mean at slow routed, is above the
-  2.5 ns aim, and the clock power has not been measured.
-- The eco stage stopped with DRT-0206 in its first detailed reroute on the
-  new grid and tree (t8 and t13; in t8 3,574 nets rerouted after the hold
-  repair to the new -0.15 ns budgets), and again with the trunk's non-default rule cleared
-  (t8b), with the nets that bore an instance's name renamed (t8c) and with
-  the hold budgets back at 0.0 ns (t8d), so none of these is the cause. The
-  grid with release 1.0's tree passed that stage with 721 nets rerouted, so
-  the new tree is the likely part.
+  estimate only. Routed in r31 it spreads 1.207 ns at slow, 14 tree pins of
+  the core clock reach up to 0.471 ns of slew against the 0.30 ns clock-path
+  limit, and the root buffer of ctrl_clk sees 0.340 ns behind the long wire
+  from the port. A balance on the routed lengths stopped with EST-0104 in two
+  attempts (t14, t15). The insertion delay, 2.899 ns mean at slow, is above
+  the 2.5 ns aim, and the clock power has not been measured apart from
+  sign-off's total.
 - The published insertion delay, the model's input hold at each port and
-  the trial top at slow and fast (D4) wait for a routed database of the new
-  flow.
+  the trial top at slow and fast (D4) have not been redone on r31's views.
 - The worst setup path (directory select) has a placement fix on trial at
   global placement and clock tree only; it is not in the flow.
-- The release 1.1 run itself: one `make signoff` of one commit, with
-  `runs/signoff.csv` recorded from it and the manifest written from it
-  (release notes, section 1.3).
+- Release 1.1 is not built: one `make signoff` of one commit with the
+  release bars, `runs/signoff.csv` recorded from it and the manifest written
+  from it (release notes, section 1.3).
 
 ## Other lane counts
 
@@ -191,7 +192,7 @@ exceed the 64,000 of the size bar, which sign-off applies at 4 lanes.
 | LANES | Taps | Macros | Cells | Flops | Bench |
 |---|---|---|---|---|---|
 | 3 | 12 | 14 | 49,073 | 10,573 | 5 of 5 runs pass |
-| 4 | 16 | 14 | 53,376 | 10,724 | SIGNOFF_BENCH |
+| 4 | 16 | 14 | 53,376 | 10,724 | 15 of 15 sign-off bench items pass (r31) |
 | 5 | 20 | 15 | 56,221 | 11,137 | 5 of 5 runs pass |
 | 6 | 24 | 15 | 64,189 | 12,352 | 5 of 5 runs pass |
 
@@ -214,9 +215,16 @@ These were found by the runs or by reading, and are not yet answered.
   with the directory cut into tiles took placed WNS from -4.024 to +0.141 ns
   but left that path the worst after the clock tree (+0.042 ns), and it has
   not been routed (run record r30 eco hold).
-- The designed clock tree (release 1.1 work) is balanced on the placement
-  estimate, which misses the routed detours of the trunk and its branches.
-  In r29, with the builder's stock tree, the sinks spread over 1.47 ns.
+- The designed clock tree is balanced on the placement estimate, which
+  misses the routed detours of the trunk and its branches (r31: 1.207 ns of
+  spread routed; r29, with the builder's stock tree, 1.47 ns). Its trunk
+  takes the default width and spacing, since under a rule of twice both the
+  eco stage's detailed reroute stopped with DRT-0206 on the trunk nets, and
+  the eco stage holds every clock cell in place.
+- The paths from `rst_n` and `ctrl_rst_n` through the gates that hold the
+  AXI valid outputs low are false paths (constraints, with the reason), and
+  only the bench (`test=reset_valid`) checks that the outputs are low while
+  the pins are low.
 - The eco stage mends limit faults by script (a buffer for the far loads of
   an overloaded net, the next drive strength for a slow driver, a split of a
   slow clock leaf) because repair_design stops on the routed database with
