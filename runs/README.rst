@@ -7,7 +7,7 @@ the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns setup uncertainty,
 with ideal clocks before the clock tree. From r09 on it is sign-off's, with
 extracted parasitics, and rows marked "flow constraints" come from the flow's
 own report after the clock tree. Each run has a record beside this file, and
-the sign-off record is ``signoff.csv`` (the figures of r21).
+the sign-off record is ``signoff.csv`` (the figures of r31).
 
 .. list-table::
    :header-rows: 1
@@ -290,4 +290,22 @@ the sign-off record is ``signoff.csv`` (the figures of r21).
      - not timed
      - r29's
      - r29's
+     - 3,157.4 x 1,976.9
+   * - r31_rtl_mends
+     - a965416
+     - make signoff with --record (flow of 7c63152); sign-off fails on clocks
+     - +0.012
+     - 0.000
+     - +0.044 (shift, fast)
+     - 0
+     - 0
+     - 3,157.4 x 1,976.9
+   * - r31_rtl_mends (r32, release 1.0's tree)
+     - a965416
+     - GDS; signoff --only slack, clocks, electrical
+     - -0.165
+     - -1.117
+     - not read
+     - 0
+     - not run
      - 3,157.4 x 1,976.9

@@ -123,13 +123,21 @@ The sign-off run printed::
    PASS  slack        57 of 57 items passed, 264 s
    PASS  electrical   28 of 28 items passed, 262 s
 
-The rebuilt check failed as well, because it compared the build with the
-views of release 1.0, which were replaced by r31's after the run.
+The verdict was ``SIGNOFF FAIL voice_array (not signed off): 28 passed;
+failed: clocks, rebuilt; not applicable: frozen, levels, faults, record``.
+DRC (0 markers), LVS, power (88.2 mW, of which the clock network 27.3 mW,
+against 84.8 mW in r29) and IR drop (0.31%) passed, and record wrote the
+run's 18 figures to ``signoff.csv``. Worst setup slack is +0.012 ns (func and
+bist, slow) and worst hold slack +0.044 ns (shift, fast). The rebuilt check
+failed because it compared the build with the views of release 1.0; with
+r31's views committed, ``signoff --only rebuilt`` passes 7 of 7.
 
 The own checks ``check-scan`` and ``check-scan-capture`` stopped at the
-control clock's delay cells, which the scan-chain tracer did not follow
-(fixed in the tracer after the run), and ``report-clock-tree`` failed on the
-clock-path slew above.
+control clock's delay cells, which the scan-chain tracer did not follow. Run
+again with the tracer mended (3daaa8b) on the same database, both pass. The
+floorplan, four-state and TopMetal2 checks passed, and ``report-clock-tree``
+failed on the clock-path slew above. The load-case, BIST netlist, timed and
+views checks were still running when this record was written.
 
 4 Not done
 ==========

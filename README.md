@@ -20,15 +20,19 @@ on that build with `--record` added to the `signoff` run
 in reset and of the 6-lane windows over three blocks (RTL a965416), and the
 flow of the release 1.1 work: the designed clock tree, the reinforced grid,
 the corrected current model, hold budgets of -0.15 ns and the eco stage's
-hold repair after its last reroute. Its sign-off fails on the clock check
-(Status, below) and on rebuilt, because the committed views were release
-1.0's until r31's were committed after it. lock, design, size, structure,
-placement, grid, equiv, antenna, bench, crossings, parasitics, electrical,
-slack, corners, macros, coverage, constrained, exceptions, sdc, routing,
-power, lvs, rtl, ir, gatesim and mutants pass. DRC, record, levels, goals and
-faults had not reported when this was written. The commits after 7c63152
-change only documents, the committed views and the scan-chain tracer of the
-own checks.
+hold repair after its last reroute. Its sign-off is **SIGNOFF FAIL**: 28
+checks pass (drc and lvs among them), frozen, levels, faults and record are
+not applicable (record wrote `runs/signoff.csv`), and clocks and rebuilt
+fail. rebuilt compared the build with release 1.0's views, and passes with
+r31's views committed after it (`signoff --only rebuilt`). The clock check's
+two items are listed in `signoff/pending` (Status, below), which the run
+did not yet have, so the block is not signed off. Of the own checks the
+floorplan, four-state, TopMetal2 and (after the tracer was mended) scan
+shift and scan capture checks pass, the clock report fails on the
+clock-path slew, and the load case, BIST netlist, timed and views checks had
+not finished when this was written. The commits after 7c63152 change only
+documents, the committed views and sign-off record from r31, and the
+scan-chain tracer of the own checks.
 
 Release 1.0 is commit 11673db, built by run r27, and the closing run r29
 (`make signoff` of commit c31aec8) repeated it with **SIGNOFF PASS** and
@@ -44,7 +48,7 @@ are `doc/release_notes.rst`. Release 1.1 is not built.
 | Sign-off | SIGNOFF PASS, 30 checks passed |
 | Release bars (`--release`) | SIGNOFF PASS, 30 checks passed |
 | Own checks | all pass except the load case on the RTL register activity |
-| Deliverables | `views/` (LEF, Liberty, SDC); GDS, netlist and SPEF by SHA-256 in `doc/release_manifest.rst` |
+| Deliverables | `views/` at commit 11673db (LEF, Liberty, SDC; the folder now holds r31's); GDS, netlist and SPEF by SHA-256 in `doc/release_manifest.rst` |
 | Open | load-case drop and current density on the RTL register activity; the core clock's 0.5 ns spread aim |
 
 Closed in the release: the specification and review table, the Murphi
@@ -63,7 +67,7 @@ with typical cell delays, which must match the RTL run in every cycle, in
 place of the propagated RTL activity; release 1.1 judges the propagated
 workload again (specification, section 10.3). The release notes and integration
 notes carry the release run's figures, and a trial of stacks at the rail ends
-beside macro halos (r28) is recorded but not adopted (Status, below). The
+beside macro halos (r28) is recorded but not adopted. The
 scan shift and BIST simulations also run on r27's final netlist with the slow
 and the fast cell delays, and both pass at each corner. The closing run r29,
 `make signoff` of commit c31aec8 with all of these checks, repeated r27's
@@ -87,44 +91,41 @@ parasitics.
 
 ## Targets and results
 
-The figures of this table are release 1.0's. Each names the run it comes
-from. Timing is `signoff`'s, with
-extracted parasitics at the slow (1.08 V, 125 C) and fast corners and 5% OCV,
-unless the row says otherwise. Run r29 is the closing run, `make signoff` of
-commit c31aec8 in a fresh clone with an empty HOME and an empty build folder,
-followed by `signoff --release` on its build (`runs/r29_closing_run.rst`). It
-repeated the release run r27 (commit 11673db, `runs/r27_release_run.rst`)
-exactly, and r27 repeated r26 (commit 3824726, `runs/r26_closing_run.rst`);
-r21 is `make signoff` of commit 669110e (`runs/r21_closing_attempt.rst`).
+The figures of this table are run r31's, the present layout, unless a row
+names another run. Timing is `signoff`'s, with extracted parasitics at the
+slow (1.08 V, 125 C), typical and fast corners and 5% OCV. Run r31 is the
+flow of commit 7c63152 from synthesis to GDS, then `make signoff` on that
+build with `--record` added (`runs/r31_rtl_mends.rst`). Run r29 is release
+1.0's closing run, `make signoff` of commit c31aec8 in a fresh clone
+(`runs/r29_closing_run.rst`).
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Voices a frame | 512 | 512 | bench `test=workload`, sign-off of r29 |
+| Voices a frame | 512 | 512 | bench `test=workload`, sign-off of r31 |
 | Slot latency, state read to mix accumulate | at most 28 cycles | 24 | same run |
 | Strobe to last mix beat | at most 2,100 cycles | 2,088 | same run |
-| Bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 14 of 14 bench items; at the release bars, by the design's bench alone, 99.7% lines, 99.3% branches, 29 of 30 and 20 of 20 mutants; with the probed bench 100% lines, 99.7% branches and 30 of 30 mutants | r29, `--release` and sign-off |
-| Netlist simulation | the bench on the synthesized and final netlists | 20 of 20 runs pass | r29 |
-| Equivalence, RTL match | proved | equiv passes; rtl passes (10,924 registers, 140 outputs) | r29 |
-| Core clock, setup at slow with 5% OCV | 8.51 ns, WNS >= 0 | +0.063 ns (func and bist) | r29 |
-| Hold at slow and fast | >= 0 | +0.007 ns (shift, fast); func and bist +0.107 ns (fast) | r29 |
-| Clocks | port registers within 0.5 ns of the mean; clock-pin slew 150 ps at typical | pass: port registers 0.438 ns (core_clk) and 0.083 ns (ctrl_clk) from the mean at slow, worst clock-pin slew 114 ps at typical; the core clock's sinks spread from 2.310 to 3.781 ns at slow (1.47 ns) and the worst clock-pin slew is 0.420 ns at slow (`make report-clock-tree`) | r29 |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass (28 of 28 items) | r29 |
-| Port budgets and constraints | 4.7, 3.4 and 8.5 ns | sdc, constrained and exceptions pass | r29 |
-| Crossings, structure | listed schemes; no unlisted latch, constant or unread port | pass | r29 |
-| Utilization | 52% at start | 51.9% after floorplan, 53.1% placed, 55.3% routed | r29 |
-| Outline | 1.6:1 | core 3,157.44 x 1,976.94 um (frozen) | r29, floorplan check |
-| Size | planned 32,000 instances; bar 64,000 | 52,402 cells after synthesis without buffers and ties (size passes) | r29 |
-| Global-route overflow | 0 | 0 (30.55% of the resources); the heat map is `runs/congestion.png` | r29 (the same global route as r21, r26 and r27) |
-| Routing, antennas | clean | pass (routing, antenna) | r29 |
-| DRC, LVS | clean | lvs and drc pass (0 markers); the command does not check density | r29 |
-| Power and static IR drop, workload | 1.6% at 1 x | 84.8 mW from the gate-level workload, every filter at maximum resonance; ir passes (0.37% VDD, 0.29% VSS) | r29 |
-| Static IR drop, both load cases | 2% at 1.25 x | pass on every judged source: gate-level workload 0.93% and BIST 1.69%, timed netlist workload (one frame, equal to the RTL run in every cycle) 1.33%, propagated RTL BIST 1.73% (all VDD); not judged: propagated RTL workload 3.34% (VDD) and 2.07% (VSS) | `make check-load-case-ir` in r29 (`runs/load_case_ir.rst`; specification, section 10.3); the release run r27's own check, which judged the propagated workload and counted no wire capacitance, failed it at 3.04% |
-| Electromigration | under 70% of DC limit at 1.25 x | pass on every judged source: 51.1% (Metal5 band, BIST, propagated RTL), gate-level 48.5%, timed workload 47.4%; not judged: propagated RTL workload 106.2% and 101.1% (Metal1 rails); with every pin rectangle of a cell linked to its pin node, which the check prints but does not judge, a Metal1 rail reads 93.1% (BIST, gate-level) and 95.1% (BIST, propagated RTL) | same check in r29 |
-| Scan, four-state, BIST on the final netlist | chains intact; no unknown control output; BIST passes | 8 chains intact; no unknown control output in 411 edges; bist_fail 0 and BIST_FAIL_MAP 0 on 14 macros (zero-delay) | own checks in r29 |
-| Scan shift and BIST with cell delays | as at zero delay, no unknown output | slow and fast: 8 chains intact at the zero-delay latencies (1,340 and 1,339 cycles, 2,048 or 2,049 bits a chain), no unknown at `scan_out`; `bist_done` 5,128 cycles after `bist_start` as at zero delay, bist_fail 0, BIST_FAIL_MAP 0, 2,560 BIST writes and 2,560 reads on each of the 14 macros | `make check-scan-timed` and `make check-bist-netlist-timed` with CORNER=slow and fast in r29; mean SDF delay per cell output pin, no interconnect delay and no setup or hold check, so this is not a timing result |
-| Scan capture on the final netlist | every captured bit equal to the RTL clocked once from the same state | 21,418 of 21,418 bits equal (2 patterns; the 15 flops of recoded state registers held at reset and not compared), zero-delay | `make check-scan-capture` in r29 |
-| Hand-off views | LEF with taps, Liberty per corner, netlist, SPEF, SDC | built and committed in `views/`; sign-off's comparison passes (7 of 7); check-views passes, and the trial top's port timing is within 0.079 ns (slow) and 0.058 ns (fast) of flat timing | r29 (sign-off's rebuilt check and the own checks) |
-| TopMetal2 | nothing drawn | no shape | `make check-topmetal2` in r29 |
+| Bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 15 of 15 bench items; by the design's bench alone 99.7% lines, 99.3% branches and 96.7% of the mutants; with the probed bench 100% lines, 99.7% branches and every mutant | r31 |
+| Netlist simulation | the bench on the synthesized and final netlists | 22 of 22 runs pass | r31 |
+| Equivalence, RTL match | proved | equiv and rtl pass | r31 |
+| Core clock, setup at slow with 5% OCV | 8.51 ns, WNS >= 0 | +0.012 ns (func and bist) | r31 |
+| Hold at slow and fast | >= 0 | +0.044 ns (shift, fast); func and bist +0.144 ns (fast) | r31 |
+| Clocks | port registers within 0.5 ns of the mean; clock-pin slew 150 ps at typical | **fail**: 4 of 246 core_clk port registers up to 0.533 ns from the mean at slow, 17 clock pins up to 181 ps at typical; the sinks spread 1.207 ns at slow and 14 tree pins exceed the 0.30 ns clock-path limit (`make report-clock-tree`) | r31 (pending rows) |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass (28 of 28 items) | r31 |
+| Port budgets and constraints | 4.7, 3.4 and 8.5 ns | sdc, constrained and exceptions pass | r31 |
+| Crossings, structure | listed schemes; no unlisted latch, constant or unread port | pass | r31 |
+| Utilization | 52% at start | 53.0% placed, 55.4% routed | r31 |
+| Outline | 1.6:1 | core 3,157.44 x 1,976.94 um (frozen) | r31, floorplan check |
+| Size | planned 32,000 instances; bar 64,000 | 53,372 cells after synthesis without buffers and ties (size passes) | r31 |
+| Global-route overflow | 0 | 0 (32.57% of the resources) | r31 |
+| Routing, antennas | clean | pass (routing, antenna; 0 router violations) | r31 |
+| DRC, LVS | clean | lvs and drc pass (0 markers); the command does not check density | r31 |
+| Power and static IR drop, workload | 1.6% at 1 x | 88.2 mW from the gate-level workload (clock network 27.3 mW), every filter at maximum resonance; ir passes (0.31%) | r31 (r29: 84.8 mW) |
+| Static IR drop and electromigration, both load cases | 2% at 1.25 x; 70% of the DC limit | `make check-load-case-ir` on r31 had not finished when this was written; on r29's database with the corrected current model every judged source passes (propagated RTL workload 1.16% and 59.0%) | r29 (run record r30 current model) |
+| Scan, four-state on the final netlist | chains intact; no unknown control output | 8 chains intact; no unknown control output in 411 edges (zero-delay) | own checks on r31, scan chains after the tracer was mended |
+| Scan capture on the final netlist | every captured bit equal to the RTL clocked once from the same state | pass (zero-delay, 2 patterns) | `make check-scan-capture` on r31 |
+| BIST and scan shift with cell delays, views and trial top | as at zero delay; views within 0.10 ns of flat timing | not yet run on r31 when this was written | r29 passed them on its database |
+| Hand-off views | LEF with taps, Liberty per corner, netlist, SPEF, SDC | built from r31 and committed in `views/`; sign-off's rebuilt check passes on them (`signoff --only rebuilt` after the commit) | r31 |
+| TopMetal2 | nothing drawn | no shape | `make check-topmetal2` on r31 |
 
 ## RTL freeze
 
