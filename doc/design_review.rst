@@ -313,19 +313,19 @@ of the Voice array specification, section 8.4.
 |      |                                          |          | three clock buffers.                   |                                    |
 +------+------------------------------------------+----------+----------------------------------------+------------------------------------+
 | D3   | The clock tree was the builder's stock   | high     | A designed tree (section 9.6): a trunk | Run r30 clock tree: on the         |
-|      | clusters with patches: 3,834 cells for   |          | from clk                               | placement estimate (t12) 0.496 ns  |
-|      | 10,655 sinks, insertion 2.31 to 3.78 ns  |          | through the gaps, 16 regions with      | spread, 0.221 ns worst slew, 3,072 |
-|      | with 1.47 ns of spread at slow, 0.420 ns |          | local roots for gates, ungated         | buffers and 12 inverters; routed   |
-|      | of clock slew, and a 55-buffer delay     |          | registers, each macro and the          | (t13) 0.614 ns spread, 0.327 ns    |
-|      | chain on ctrl_clk.                       |          | falling-edge registers, leaf clusters  | slew, insertion 2.80 ns mean, so   |
-|      |                                          |          | of at most 8, and delay buffers that   | the routed limits and the aim are  |
-|      |                                          |          | bring every sink within 0.35 ns of the | open. A balance on the routed      |
-|      |                                          |          | latest, on the placement estimate and  | lengths stopped with EST-0104      |
-|      |                                          |          | again on the routed lengths. ctrl_clk  | (t14, t15). Clock power not yet    |
-|      |                                          |          | is matched by delay cells. The         | measured.                          |
-|      |                                          |          | constraints set a 0.30 ns clock-path   |                                    |
-|      |                                          |          | slew limit that the clock report       |                                    |
-|      |                                          |          | checks at every tree pin.              |                                    |
+|      | clusters with patches: 3,834 cells for   |          | from clk through the gaps, 16 regions  | placement estimate (t12) 0.496 ns  |
+|      | 10,655 sinks, insertion 2.31 to 3.78 ns  |          | with local roots for gates, ungated    | spread, 0.221 ns worst slew.       |
+|      | with 1.47 ns of spread at slow, 0.420 ns |          | registers, each macro and the falling- | Routed in r31 (trunk at the        |
+|      | of clock slew, and a 55-buffer delay     |          | edge registers, leaf clusters of at    | default width): 1.207 ns spread    |
+|      | chain on ctrl_clk.                       |          | most 8, and delay buffers that bring   | and 0.471 ns worst slew at slow,   |
+|      |                                          |          | every sink within 0.35 ns of the       | insertion 2.90 ns mean; sign-off's |
+|      |                                          |          | latest, on the placement estimate.     | clock check fails (port registers  |
+|      |                                          |          | ctrl_clk is matched by delay cells.    | 0.533 ns from the mean, 181 ps at  |
+|      |                                          |          | The constraints set a 0.30 ns clock-   | typical), so the routed limits and |
+|      |                                          |          | path slew limit that the clock report  | the aim are open. A balance on the |
+|      |                                          |          | checks at every tree pin.              | routed lengths stopped with        |
+|      |                                          |          |                                        | EST-0104 (t14, t15).               |
+|      |                                          |          |                                        |                                    |
 +------+------------------------------------------+----------+----------------------------------------+------------------------------------+
 | D4   | Every interface had -min 0.0 against the | high     | Hold budgets of -(pin skew 0.10 + hold | Constraints changed and repaired   |
 |      | mean register arrival. The model asked   |          | margin 0.05) = -0.15 ns on every       | in trials t8 and t13 up to the eco |
