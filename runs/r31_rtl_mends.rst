@@ -136,8 +136,18 @@ The own checks ``check-scan`` and ``check-scan-capture`` stopped at the
 control clock's delay cells, which the scan-chain tracer did not follow. Run
 again with the tracer mended (3daaa8b) on the same database, both pass. The
 floorplan, four-state and TopMetal2 checks passed, and ``report-clock-tree``
-failed on the clock-path slew above. The load-case, BIST netlist, timed and
-views checks were still running when this record was written.
+failed on the clock-path slew above. The load-case check passed on every
+source and the BIST netlist check passed (bist_done 5,128 cycles after
+bist_start, bist_fail 0). The load case gave the figures below (power at
+1 times, drop and worst current density at 1.25 times)::
+
+   workload  gate-level      109.3 mW   VDD 0.46%   VSS 0.39%   28.4% (Metal1)
+   workload  timed netlist   120.3 mW   VDD 0.53%   VSS 0.47%   29.2% (Metal1)
+   workload  propagated RTL  174.7 mW   VDD 0.86%   VSS 0.85%   38.8% (Metal1)
+   BIST      gate-level      253.5 mW   VDD 1.06%   VSS 0.98%   35.1% (Metal5)
+   BIST      propagated RTL  264.7 mW   VDD 1.10%   VSS 1.01%   36.1% (Metal5)
+
+The timed and views checks were still running when this record was written.
 
 4 Not done
 ==========

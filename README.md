@@ -28,9 +28,10 @@ r31's views committed after it (`signoff --only rebuilt`). The clock check's
 two items are listed in `signoff/pending` (Status, below), which the run
 did not yet have, so the block is not signed off. Of the own checks the
 floorplan, four-state, TopMetal2 and (after the tracer was mended) scan
-shift and scan capture checks pass, the clock report fails on the
-clock-path slew, and the load case, BIST netlist, timed and views checks had
-not finished when this was written. The commits after 7c63152 change only
+shift and scan capture checks pass, the load case passes on every source,
+the BIST netlist check passes, the clock report fails on the clock-path
+slew, and the timed and views checks had not finished when this was
+written. The commits after 7c63152 change only
 documents, the committed views and sign-off record from r31, and the
 scan-chain tracer of the own checks.
 
@@ -120,10 +121,11 @@ build with `--record` added (`runs/r31_rtl_mends.rst`). Run r29 is release
 | Routing, antennas | clean | pass (routing, antenna; 0 router violations) | r31 |
 | DRC, LVS | clean | lvs and drc pass (0 markers); the command does not check density | r31 |
 | Power and static IR drop, workload | 1.6% at 1 x | 88.2 mW from the gate-level workload (clock network 27.3 mW), every filter at maximum resonance; ir passes (0.31%) | r31 (r29: 84.8 mW) |
-| Static IR drop and electromigration, both load cases | 2% at 1.25 x; 70% of the DC limit | `make check-load-case-ir` on r31 had not finished when this was written; on r29's database with the corrected current model every judged source passes (propagated RTL workload 1.16% and 59.0%) | r29 (run record r30 current model) |
+| Static IR drop and electromigration, both load cases | 2% at 1.25 x; 70% of the DC limit | pass on every source: workload gate-level 0.46%, timed netlist 0.53%, propagated RTL 0.86% (38.8%, Metal1); BIST gate-level 1.06%, propagated RTL 1.10% (36.1%, Metal5), all VDD | `make check-load-case-ir` on r31 (run record r31; `runs/load_case_ir.rst` is still r29's page) |
 | Scan, four-state on the final netlist | chains intact; no unknown control output | 8 chains intact; no unknown control output in 411 edges (zero-delay) | own checks on r31, scan chains after the tracer was mended |
 | Scan capture on the final netlist | every captured bit equal to the RTL clocked once from the same state | pass (zero-delay, 2 patterns) | `make check-scan-capture` on r31 |
-| BIST and scan shift with cell delays, views and trial top | as at zero delay; views within 0.10 ns of flat timing | not yet run on r31 when this was written | r29 passed them on its database |
+| BIST on the final netlist | bist_fail 0 | bist_done 5,128 cycles after bist_start, bist_fail 0 and BIST_FAIL_MAP 0 on 14 macros (zero-delay) | `make check-bist-netlist` on r31 |
+| BIST and scan shift with cell delays, views and trial top | as at zero delay; views within 0.10 ns of flat timing | not yet finished on r31 when this was written | r29 passed them on its database |
 | Hand-off views | LEF with taps, Liberty per corner, netlist, SPEF, SDC | built from r31 and committed in `views/`; sign-off's rebuilt check passes on them (`signoff --only rebuilt` after the commit) | r31 |
 | TopMetal2 | nothing drawn | no shape | `make check-topmetal2` on r31 |
 
