@@ -147,7 +147,17 @@ bist_start, bist_fail 0). The load case gave the figures below (power at
    BIST      gate-level      253.5 mW   VDD 1.06%   VSS 0.98%   35.1% (Metal5)
    BIST      propagated RTL  264.7 mW   VDD 1.10%   VSS 1.01%   36.1% (Metal5)
 
-The timed and views checks were still running when this record was written.
+The timed BIST and scan shift checks passed at slow and fast, and
+check-views passed. check-views-top failed on one port::
+
+   corner slow ... top worst slack 2.549 ns setup, -0.176 ns hold
+   largest difference +0.8222 ns at s_axil_bvalid clock-to-output max (rise), tolerance 0.1 ns
+   corner fast ... top worst slack 5.885 ns setup, -0.364 ns hold
+   largest difference +0.2113 ns at s_axil_bvalid clock-to-output max (rise), tolerance 0.1 ns
+
+The gate that holds ``s_axil_bvalid`` low in reset lies on that path, and
+``s_axil_rvalid``, behind the same kind of gate, is within tolerance. The
+cause was not found.
 
 4 Not done
 ==========
@@ -158,4 +168,5 @@ The timed and views checks were still running when this record was written.
   registers, are not written.
 * No release run with the release bars and no manifest were made.
 * The published insertion delay, the model's input hold and the trial top
-  (review row D4) were not redone on r31's views.
+  (review row D4) were not redone on r31's views, and the trial top's
+  comparison fails on ``s_axil_bvalid``.

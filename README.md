@@ -29,9 +29,12 @@ two items are listed in `signoff/pending` (Status, below), which the run
 did not yet have, so the block is not signed off. Of the own checks the
 floorplan, four-state, TopMetal2 and (after the tracer was mended) scan
 shift and scan capture checks pass, the load case passes on every source,
-the BIST netlist check passes, the clock report fails on the clock-path
-slew, and the timed and views checks had not finished when this was
-written. The commits after 7c63152 change only
+the BIST netlist, timed BIST and timed scan shift checks (slow and fast) and
+check-views pass. The clock report fails on the clock-path slew, and
+check-views-top fails: the model's clock-to-output arcs of `s_axil_bvalid`
+differ from flat timing by up to 0.82 ns at slow and 0.21 ns at fast against
+0.10 ns (the gate that holds BVALID low in reset lies on that path; the cause
+is not found). The commits after 7c63152 change only
 documents, the committed views and sign-off record from r31, and the
 scan-chain tracer of the own checks.
 
@@ -125,7 +128,8 @@ build with `--record` added (`runs/r31_rtl_mends.rst`). Run r29 is release
 | Scan, four-state on the final netlist | chains intact; no unknown control output | 8 chains intact; no unknown control output in 411 edges (zero-delay) | own checks on r31, scan chains after the tracer was mended |
 | Scan capture on the final netlist | every captured bit equal to the RTL clocked once from the same state | pass (zero-delay, 2 patterns) | `make check-scan-capture` on r31 |
 | BIST on the final netlist | bist_fail 0 | bist_done 5,128 cycles after bist_start, bist_fail 0 and BIST_FAIL_MAP 0 on 14 macros (zero-delay) | `make check-bist-netlist` on r31 |
-| BIST and scan shift with cell delays, views and trial top | as at zero delay; views within 0.10 ns of flat timing | not yet finished on r31 when this was written | r29 passed them on its database |
+| Scan shift and BIST with cell delays | as at zero delay, no unknown output | slow and fast: scan chains intact, `bist_done` 5,128 cycles after `bist_start` as at zero delay | `make check-scan-timed` and `make check-bist-netlist-timed` on r31 |
+| Views read back in a trial top | port timing within 0.10 ns of flat timing | **fail**: `s_axil_bvalid` clock-to-output differs by up to +0.822 ns (slow) and +0.211 ns (fast); every other port within tolerance; check-views passes | `make check-views-top` on r31 |
 | Hand-off views | LEF with taps, Liberty per corner, netlist, SPEF, SDC | built from r31 and committed in `views/`; sign-off's rebuilt check passes on them (`signoff --only rebuilt` after the commit) | r31 |
 | TopMetal2 | nothing drawn | no shape | `make check-topmetal2` on r31 |
 
@@ -172,6 +176,9 @@ check passing. The present layout r31 is not signed off, and
   sign-off's total.
 - The published insertion delay, the model's input hold at each port and
   the trial top at slow and fast (D4) have not been redone on r31's views.
+  The trial top's comparison with flat timing fails on `s_axil_bvalid`
+  (up to 0.822 ns at slow), whose path passes the gate that holds it low in
+  reset. The cause is not found.
 - The worst setup path (directory select) has a placement fix on trial at
   global placement and clock tree only; it is not in the flow.
 - Release 1.1 is not built: one `make signoff` of one commit with the
