@@ -63,37 +63,42 @@ puts "signal nets over their capacitance limit: [dict size $overloaded], drivers
 
 # Clock leaves whose routed slew at the slow corner would exceed about
 # 0.14 ns at typical (0.18 ns, since routed leaves read 1.25 to 1.38 times
-# their typical slew at slow) get the strongest buffer, or are split in two
-# groups behind buffers of their own. Only nets into registers count, since
-# a net into other buffers or a macro carries the tree's balance.
+# their typical slew at slow) are mended below. Only nets into registers
+# count, since a net into other buffers or a macro carries the tree's
+# balance.
 set clock_slew_eco 0.18
-set slow_nets {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} continue
-    set source [$driver getInst]
-    if {![regexp {^sg13g2_buf_} [[$source getMaster] getName]]} continue
-    set worst 0.0
-    set loads {}
-    set leaf 1
-    foreach term [$net getITerms] {
-        if {![$term isInputSignal]} continue
-        set master [[$term getInst] getMaster]
-        if {[$master isBlock] || ![$master isSequential]} {
-            set leaf 0
-            break
+proc slow_clock_leaves {} {
+    global block clock_slew_eco
+    set slow_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} continue
+        set source [$driver getInst]
+        if {![regexp {^sg13g2_buf_} [[$source getMaster] getName]]} continue
+        set worst 0.0
+        set loads {}
+        set leaf 1
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            set master [[$term getInst] getMaster]
+            if {[$master isBlock] || ![$master isSequential]} {
+                set leaf 0
+                break
+            }
+            set name "[[$term getInst] getName]/[[$term getMTerm] getName]"
+            set slew [get_property [sta::find_pin $name] slew_max]
+            set worst [expr {max($worst, $slew)}]
+            lassign [$term getAvgXY] found x y
+            lappend loads [list $x $y $name $term]
         }
-        set name "[[$term getInst] getName]/[[$term getMTerm] getName]"
-        set slew [get_property [sta::find_pin $name] slew_max]
-        set worst [expr {max($worst, $slew)}]
-        lassign [$term getAvgXY] found x y
-        lappend loads [list $x $y $name]
+        if {$leaf && [llength $loads] && $worst > $clock_slew_eco} {
+            lappend slow_nets [list $source $loads $worst]
+        }
     }
-    if {$leaf && [llength $loads] && $worst > $clock_slew_eco} {
-        lappend slow_nets [list $source $loads $worst]
-    }
+    return $slow_nets
 }
+set slow_nets [slow_clock_leaves]
 puts "clock leaves over $clock_slew_eco ns: [llength $slow_nets]"
 
 # ------------------------------------------------------------------------------
@@ -206,36 +211,159 @@ dict for {name entry} $overloaded {
 }
 puts "signal limits: $resized drivers resized or buffered for slew, $limit_buffers buffers for capacitance"
 
-set upsized 0
-set split 0
-foreach entry $slow_nets {
-    lassign $entry source loads worst
-    puts [format "clock leaf %s: %d loads, slew %.3f ns" [$source getName] [llength $loads] $worst]
-    if {[[$source getMaster] getName] ne $clock_root_buffer} {
-        replace_cell [$source getName] $clock_root_buffer
-        incr upsized
-        continue
+# A slow leaf gets the strongest buffer as its driver. Where it has that
+# already, its wires set its slew: in run r31 the leaf drivers of the host
+# and decision gates stood in a channel 550 to 800 um from their registers.
+# The driver then moves to the centre of its loads, and where the loads
+# spread over more than clock_leaf_span, the half along the longer side
+# that lies farther from the driver goes to a clone of the driver at its
+# own centre, fed from the driver's input net. Neither adds a stage: run
+# r31 split such leaves behind new buffers, and the four beat_data
+# registers behind two of them arrived 0.53 ns after the mean of the port
+# registers at sign-off (limit 0.5 ns). A branch buffer that feeds a moved
+# or cloned driver gets the strongest size for the longer net.
+set clock_clones    0
+set clock_leaf_span [dbu 150]
+set clock_leaf_move [dbu 60]
+proc centre_of_loads {loads} {
+    set x 0
+    set y 0
+    foreach load $loads {
+        set x [expr {$x + [lindex $load 0]}]
+        set y [expr {$y + [lindex $load 1]}]
     }
-    if {[llength $loads] < 2} continue
-    set loads [lsort -integer -index 0 $loads]
-    set half  [expr {([llength $loads] + 1) / 2}]
-    foreach group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
-        set x 0
-        set y 0
-        set pins {}
-        foreach load $group {
-            set x [expr {$x + [lindex $load 0]}]
-            set y [expr {$y + [lindex $load 1]}]
-            lappend pins [sta::find_pin [lindex $load 2]]
-        }
-        set location [list [microns [expr {$x / [llength $group]}]] [microns [expr {$y / [llength $group]}]]]
-        insert_buffer -buffer_cell [lindex $clock_buffers end] -load_pins $pins -location $location \
-            -buffer_name clock_eco_$split -net_name clock_eco_net_$split
-        [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
-        incr split
-    }
+    return [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
 }
-puts "clock leaves: $upsized drivers upsized, $split buffers added"
+proc place_at {inst x y} {
+    set master [$inst getMaster]
+    $inst setPlacementStatus PLACED
+    $inst setOrient R0
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+}
+proc mend_clock_leaves {slow_nets} {
+    global block clock_root_buffer clock_clones clock_leaf_span clock_leaf_move
+    set upsized 0
+    set moved 0
+    set cloned 0
+    set branches 0
+    foreach entry $slow_nets {
+        lassign $entry source loads worst
+        puts [format "clock leaf %s: %d loads, slew %.3f ns" [$source getName] [llength $loads] $worst]
+        if {[[$source getMaster] getName] ne $clock_root_buffer} {
+            replace_cell [$source getName] $clock_root_buffer
+            incr upsized
+            continue
+        }
+        set input  [[$source findITerm A] getNet]
+        set output [[$source findITerm X] getNet]
+        lassign [[$source findITerm X] getAvgXY] found source_x source_y
+        set xs {}
+        set ys {}
+        foreach load $loads {
+            lappend xs [lindex $load 0]
+            lappend ys [lindex $load 1]
+        }
+        set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set groups [list $loads]
+        if {[llength $loads] >= 2 && max($span_x, $span_y) > $clock_leaf_span} {
+            set loads [lsort -integer -index [expr {$span_x >= $span_y ? 0 : 1}] $loads]
+            set half  [expr {([llength $loads] + 1) / 2}]
+            set groups [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]]
+        }
+        set placed {}
+        foreach group $groups {
+            lassign [centre_of_loads $group] x y
+            lappend placed [list [expr {abs($x - $source_x) + abs($y - $source_y)}] $x $y $group]
+        }
+        set placed [lsort -integer -index 0 $placed]
+        lassign [lindex $placed 0] distance x y near
+        set changed 0
+        if {$distance > $clock_leaf_move} {
+            place_at $source $x $y
+            puts [format "clock leaf %s: moved %.1f um to the centre of %d loads" [$source getName] [microns $distance] [llength $near]]
+            incr moved
+            set changed 1
+        }
+        if {[llength $placed] == 2} {
+            lassign [lindex $placed 1] distance x y far
+            set name  clock_clone_$clock_clones
+            set clone [odb::dbInst_create $block [$source getMaster] $name]
+            place_at $clone $x $y
+            set net [odb::dbNet_create $block clock_clone_net_$clock_clones]
+            $net setSigType CLOCK
+            [$clone findITerm A] connect $input
+            [$clone findITerm X] connect $net
+            foreach load $far {
+                set term [lindex $load 3]
+                $term disconnect
+                $term connect $net
+            }
+            # The leaf keeps its pins' places, so its wires are taken up here
+            if {[$output getWire] ne "NULL"} {
+                odb::dbWire_destroy [$output getWire]
+            }
+            puts [format "clock leaf %s: %d of %d loads on clone %s, %.1f um from the driver's old place" \
+                [$source getName] [llength $far] [llength $loads] $name [microns $distance]]
+            incr clock_clones
+            incr cloned
+            set changed 1
+        }
+        if {!$changed} {
+            puts "clock leaf [$source getName]: left as it is"
+            continue
+        }
+        set branch [driver_of $input]
+        if {$branch ne "NULL"} {
+            set branch [$branch getInst]
+            set master [[$branch getMaster] getName]
+            if {[regexp {^sg13g2_buf_} $master] && $master ne $clock_root_buffer} {
+                replace_cell [$branch getName] $clock_root_buffer
+                puts "clock branch [$branch getName]: $master -> $clock_root_buffer"
+                incr branches
+            }
+        }
+    }
+    global_connect
+    puts "clock leaves: $upsized drivers upsized, $moved moved, $cloned cloned, $branches branch drivers upsized"
+}
+mend_clock_leaves $slow_nets
 
 reroute_changes $before
+
+# ------------------------------------------------------------------------------
+# Clock leaves again, on the extracted wires
+# ------------------------------------------------------------------------------
+
+# An upsized driver does not help a leaf whose slew its wires make: in run
+# r31, 17 registers behind three upsized host.capture_clk leaves reached
+# 181 ps at typical at sign-off (limit 150 ps). Each result is extracted in
+# a session of its own and the leaves still over the target are mended
+# again, up to clock_leaf_passes times; those left after the last pass are
+# listed for sign-off to judge.
+set clock_leaf_passes 3
+set passed $stage_dir/6_eco_limits_pass.odb
+set passed_spef $stage_dir/6_eco_limits_pass.spef
+for {set pass 1} {1} {incr pass} {
+    write_db $passed
+    exec env ROUTE_DB=$passed SPEF=$passed_spef \
+        openroad -no_init -no_splash -exit -threads $route_threads -log $stage_dir/6_eco_limits_pass_spef.log \
+        [file join $::flow_dir extract.tcl] >@ stdout 2>@ stderr
+    read_extraction $passed_spef "routed database after clock leaf repair $pass"
+    set slow_nets [slow_clock_leaves]
+    puts "clock leaves over $clock_slew_eco ns after repair $pass: [llength $slow_nets]"
+    if {![llength $slow_nets]} break
+    if {$pass == $clock_leaf_passes} {
+        foreach entry $slow_nets {
+            lassign $entry source loads worst
+            puts [format "clock leaf %s left over the target: %d loads, slew %.3f ns" [$source getName] [llength $loads] $worst]
+        }
+        break
+    }
+    set before [placement_snapshot]
+    global_route -start_incremental
+    mend_clock_leaves $slow_nets
+    reroute_changes $before
+}
+file delete $passed
 write_db $stage_dir/6_eco_limits.odb
