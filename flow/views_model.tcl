@@ -219,6 +219,16 @@ foreach kind {cell_delay net_delay} {
     set_timing_derate -late  1.0 -$kind
 }
 
+# First pin of a path. The start point's own start_path is itself.
+proc path_origin {path} {
+    for {set step 0} {$step < 10000} {incr step} {
+        set previous [$path start_path]
+        if {$previous eq "NULL" || $previous eq $path || [$previous pin] eq [$path pin]} break
+        set path $previous
+    }
+    return [$path pin]
+}
+
 # Latest arrival at an output port from the clock edge at a clock pin (ns)
 proc output_arrival {port transition clock_pin edge} {
     set vertex [lindex [[sta::get_port_pin [get_ports $port]] vertices] 0]
@@ -228,6 +238,14 @@ proc output_arrival {port transition clock_pin edge} {
         set path [$paths next]
         if {![regexp {(\S+) ([v^]) clk_src (\S+)} [$path tag] -> clock mark source]} continue
         if {$source ne $clock_pin || ($mark eq "^") != ($edge eq "rising")} continue
+
+        # An input whose delay names this clock arrives with the same tag as
+        # a register of the clock, and its arrival holds the latency of its
+        # reference pin. Paths from ports are skipped, because they belong to
+        # the combinational arcs and their exceptions (the reset pins' gates on
+        # the AXI valid outputs) are not seen here.
+        if {[[path_origin $path] is_top_level_port]} continue
+
         set start [[sta::find_clock $clock] time [expr {$mark eq "^" ? "rise" : "fall"}]]
         set arrival [expr {([$path arrival] - $start) * 1e9}]
         if {$worst eq "" || $arrival > $worst} {

@@ -37,7 +37,8 @@ check-views-top:
 	done; \
 	exit $$status
 
-# A slow model with one setup arc shifted and an abstract with one pin moved
+# A slow model with one setup arc shifted, an abstract with one pin moved and
+# a slow model from a generator that lets port arrivals into its clock arcs
 # must each fail against the flat figures of the good views.
 test-check-views-top:
-	tests/views_top/test_check_views_top.sh $(VIEWS_DIR) $(VIEWS_TOP) $(VIEWS_TOP_TOLERANCE) $(CHECK_THREADS)
+	tests/views_top/test_check_views_top.sh $(VIEWS_DIR) $(VIEWS_TOP) $(VIEWS_TOP_TOLERANCE) $(CHECK_THREADS) $(VIEWS_DB)
