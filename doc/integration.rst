@@ -287,7 +287,9 @@ Its clock-to-output and clock tree arcs are nominal, so the chip's derates of
 5% on cell delays must apply to the block instance like any cell, and no
 derate may be set on its check arcs. The clock-to-output tables include the
 block's own net from the output buffer to the pin, so the output pins carry no
-capacitance of their own. The arcs are figured for ideal edges at the block's
+capacitance of their own. They hold only the paths launched by the block's
+registers. The path from a reset pin through the gate on an AXI valid output is
+given by its combinational arc alone. The arcs are figured for ideal edges at the block's
 pins, without the drivers of the block's constraints.
 
 The model is read back by a trial top (``make check-views-top``), which places

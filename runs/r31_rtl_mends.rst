@@ -157,7 +157,8 @@ check-views passed. check-views-top failed on one port::
 
 The gate that holds ``s_axil_bvalid`` low in reset lies on that path, and
 ``s_axil_rvalid``, behind the same kind of gate, is within tolerance. The
-cause was not found.
+cause was found afterwards in the model generator, and the models were written
+again (record r31 Views, reset pin arrivals in the clock-to-output arcs).
 
 4 Not done
 ==========
@@ -168,5 +169,4 @@ cause was not found.
   registers, are not written.
 * No release run with the release bars and no manifest were made.
 * The published insertion delay, the model's input hold and the trial top
-  (review row D4) were not redone on r31's views, and the trial top's
-  comparison fails on ``s_axil_bvalid``.
+  (review row D4) were not redone on r31's views.

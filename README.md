@@ -30,13 +30,15 @@ did not yet have, so the block is not signed off. Of the own checks the
 floorplan, four-state, TopMetal2 and (after the tracer was mended) scan
 shift and scan capture checks pass, the load case passes on every source,
 the BIST netlist, timed BIST and timed scan shift checks (slow and fast) and
-check-views pass. The clock report fails on the clock-path slew, and
-check-views-top fails: the model's clock-to-output arcs of `s_axil_bvalid`
-differ from flat timing by up to 0.82 ns at slow and 0.21 ns at fast against
-0.10 ns (the gate that holds BVALID low in reset lies on that path; the cause
-is not found). The commits after 7c63152 change only
-documents, the committed views and sign-off record from r31, and the
-scan-chain tracer of the own checks.
+check-views pass. The clock report fails on the clock-path slew. The trial
+top (check-views-top) first failed on `s_axil_bvalid`, because the model
+generator took the arrival of `ctrl_rst_n` through the gate on that output
+into its clock-to-output arcs (`runs/r31_views_reset_arcs.rst`). With the
+generator mended, the models in `views/` were written again from r31's
+database, and check-views-top passes at slow and fast. The commits after
+7c63152 change only documents, the committed views and sign-off record from
+r31, the scan-chain tracer of the own checks and the clock-to-output arcs of
+the model generator.
 
 Release 1.0 is commit 11673db, built by run r27, and the closing run r29
 (`make signoff` of commit c31aec8) repeated it with **SIGNOFF PASS** and
@@ -129,8 +131,8 @@ build with `--record` added (`runs/r31_rtl_mends.rst`). Run r29 is release
 | Scan capture on the final netlist | every captured bit equal to the RTL clocked once from the same state | pass (zero-delay, 2 patterns) | `make check-scan-capture` on r31 |
 | BIST on the final netlist | bist_fail 0 | bist_done 5,128 cycles after bist_start, bist_fail 0 and BIST_FAIL_MAP 0 on 14 macros (zero-delay) | `make check-bist-netlist` on r31 |
 | Scan shift and BIST with cell delays | as at zero delay, no unknown output | slow and fast: scan chains intact, `bist_done` 5,128 cycles after `bist_start` as at zero delay | `make check-scan-timed` and `make check-bist-netlist-timed` on r31 |
-| Views read back in a trial top | port timing within 0.10 ns of flat timing | **fail**: `s_axil_bvalid` clock-to-output differs by up to +0.822 ns (slow) and +0.211 ns (fast); every other port within tolerance; check-views passes | `make check-views-top` on r31 |
-| Hand-off views | LEF with taps, Liberty per corner, netlist, SPEF, SDC | built from r31 and committed in `views/`; sign-off's rebuilt check passes on them (`signoff --only rebuilt` after the commit) | r31 |
+| Views read back in a trial top | port timing within 0.10 ns of flat timing | pass: largest difference -0.036 ns (slow, `s_axil_arvalid` setup) and -0.006 ns (fast); `s_axil_bvalid` within 0.023 ns; check-views passes | `make check-views-top` on r31's views from the mended generator |
+| Hand-off views | LEF with taps, Liberty per corner, netlist, SPEF, SDC | built from r31 and committed in `views/`, the models written again by the mended generator; sign-off's rebuilt check passes on them (`signoff --only rebuilt`) | r31 |
 | TopMetal2 | nothing drawn | no shape | `make check-topmetal2` on r31 |
 
 ## RTL freeze
@@ -176,9 +178,6 @@ check passing. The present layout r31 is not signed off, and
   sign-off's total.
 - The published insertion delay, the model's input hold at each port and
   the trial top at slow and fast (D4) have not been redone on r31's views.
-  The trial top's comparison with flat timing fails on `s_axil_bvalid`
-  (up to 0.822 ns at slow), whose path passes the gate that holds it low in
-  reset. The cause is not found.
 - The worst setup path (directory select) has a placement fix on trial at
   global placement and clock tree only; it is not in the flow.
 - Release 1.1 is not built: one `make signoff` of one commit with the
