@@ -83,7 +83,7 @@ ROUTE_THREADS   := 8
 ROUTE_LIB       := $(FLOW_LIB) flow/route_settings.tcl
 OPENROAD_ROUTE  := openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 
-.PHONY: cts global-route route eco gds final-timing cts-timing final-image congestion-image clock-tree-image
+.PHONY: cts global-route route eco eco-last gds final-timing cts-timing final-image congestion-image clock-tree-image
 
 $(BUILD)/cts.inputs: $(BUILD)/4_place.odb flow/cts.tcl flow/clock_tree.tcl $(ROUTE_LIB) $(SDC_FLOW) FORCE
 	$(call stamp)
@@ -97,7 +97,10 @@ $(BUILD)/route.inputs: $(BUILD)/5_global_route.odb flow/route.tcl $(ROUTE_LIB) $
 $(BUILD)/eco.inputs: $(BUILD)/6_route.odb flow/eco_setup.tcl flow/eco_limits.tcl flow/eco.tcl flow/metal_space.py flow/extract.tcl $(ROUTE_LIB) $(SDC_FLOW) FORCE
 	$(call stamp)
 
-$(BUILD)/finish.inputs: $(BUILD)/6_eco.odb flow/finish.tcl flow/stream.py $(ROUTE_LIB) FORCE
+$(BUILD)/eco_last.inputs: $(BUILD)/6_eco.odb flow/eco_setup.tcl flow/eco_last.tcl flow/eco_route.tcl flow/metal_space.py flow/extract.tcl $(ROUTE_LIB) $(SDC_FLOW) FORCE
+	$(call stamp)
+
+$(BUILD)/finish.inputs: $(BUILD)/6_eco_last.odb flow/finish.tcl flow/stream.py $(ROUTE_LIB) FORCE
 	$(call stamp)
 
 cts: $(BUILD)/5_cts.odb
@@ -124,10 +127,18 @@ $(BUILD)/6_eco.odb: $(BUILD)/eco.inputs
 	ROUTE_DB=$(BUILD)/6_eco_limits.odb ROUTE_SPEF=$(BUILD)/6_eco_limits.spef SDC=constraints/flow.sdc \
 	    $(OPENROAD_ROUTE) -log $(BUILD)/6_eco.log flow/eco.tcl
 
+# What sign-off would still find on the eco stage's result, mended by script
+# on its own extraction: detours on failing setup paths, slow pins
+eco-last: $(BUILD)/6_eco_last.odb
+$(BUILD)/6_eco_last.odb: $(BUILD)/eco_last.inputs
+	ROUTE_DB=$(BUILD)/6_eco.odb SPEF=$(BUILD)/6_eco.spef $(OPENROAD_ROUTE) -log $(BUILD)/6_eco_spef.log flow/extract.tcl
+	ROUTE_DB=$(BUILD)/6_eco.odb ROUTE_SPEF=$(BUILD)/6_eco.spef SDC=constraints/flow.sdc \
+	    $(OPENROAD_ROUTE) -log $(BUILD)/6_eco_last.log flow/eco_last.tcl
+
 gds: $(BUILD)/6_final.gds
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.gds
 $(BUILD)/6_final.gds: $(BUILD)/finish.inputs
-	ROUTE_DB=$(BUILD)/6_eco.odb $(OPENROAD_ROUTE) -log $(BUILD)/6_final.log flow/finish.tcl
+	ROUTE_DB=$(BUILD)/6_eco_last.odb $(OPENROAD_ROUTE) -log $(BUILD)/6_final.log flow/finish.tcl
 
 # Each mode at each corner, one corner to a session as in sign-off
 STAGE_MODES     := func bist shift
