@@ -207,19 +207,20 @@ proc mend_detour {run entry exit} {
 }
 
 # ------------------------------------------------------------------------------
-# Pins over their slew limit
+# Pins over their slew or capacitance limit
 # ------------------------------------------------------------------------------
 
-# As in the eco stage: read against 2.45 ns where the kit's 2.507 ns applies,
-# with the test pins held as the functional mode holds them. The driver gets
-# the next drive strength, or, where it has none, a buffer beside it for all
+# As in the eco stage: slew is read against 2.45 ns where the kit's
+# 2.507 ns applies, capacitance against each pin's Liberty limit, with the
+# test pins held as the functional mode holds them. The driver gets the
+# next drive strength, or, where it has none, a buffer beside it for all
 # its loads.
-proc slow_pin_drivers {} {
+proc limit_drivers {} {
     set test_pins [get_ports {test_mode scan_en bist_en scan_in[*]}]
     set_case_analysis 0 $test_pins
     set_max_transition 2.45 [current_design]
     utl::teeStringBegin
-    report_check_types -max_slew -violators -digits 3
+    report_check_types -max_slew -max_capacitance -violators -digits 3
     set report [utl::teeStringEnd]
     unset_case_analysis $test_pins
     set drivers [dict create]
@@ -234,12 +235,13 @@ proc slow_pin_drivers {} {
         }
         set net [[sta::sta_to_db_pin $pin] getNet]
         if {[$net getSigType] eq "CLOCK"} {
-            error "clock pin $name over its slew limit: the clock leaves of the eco stage are to be mended"
+            error "clock pin $name over its limit: the clock leaves of the eco stage are to be mended"
         }
         set driver [driver_of $net]
         if {$driver eq "NULL"} {
             error "net of $name has no driving cell"
         }
+        puts "over its limit: $name, driven by [[$driver getInst] getName]"
         dict set drivers [[$driver getInst] getName] [$driver getInst]
     }
     return $drivers
@@ -266,15 +268,15 @@ proc larger_drive {master} {
     return [lindex $best 0]
 }
 
-set slew_buffers 0
-proc mend_slow_drivers {drivers} {
-    global slew_buffers
+set limit_buffers 0
+proc mend_limit_drivers {drivers} {
+    global limit_buffers
     dict for {name inst} $drivers {
         set master [[$inst getMaster] getName]
         set larger [larger_drive $master]
         if {$larger ne {}} {
             replace_cell $name $larger
-            puts "slew: $name $master -> $larger"
+            puts "limit: $name $master -> $larger"
             continue
         }
         set output NULL
@@ -291,9 +293,9 @@ proc mend_slow_drivers {drivers} {
         }
         lassign [$output getAvgXY] found x y
         insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [list [microns $x] [microns $y]] \
-            -buffer_name last_slew_$slew_buffers -net_name last_slew_net_$slew_buffers
-        puts "slew: $name is the largest $master, [llength $pins] loads behind a buffer"
-        incr slew_buffers
+            -buffer_name last_limit_$limit_buffers -net_name last_limit_net_$limit_buffers
+        puts "limit: $name is the largest $master, [llength $pins] loads behind a buffer"
+        incr limit_buffers
     }
 }
 
@@ -301,9 +303,22 @@ proc mend_slow_drivers {drivers} {
 # Repair
 # ------------------------------------------------------------------------------
 
+# Each extraction runs in a session of its own, as in the eco stage
+proc extract_again {title} {
+    global stage_dir route_threads
+    set database $stage_dir/6_eco_last_pass.odb
+    set spef     $stage_dir/6_eco_last_pass.spef
+    write_db $database
+    exec env ROUTE_DB=$database SPEF=$spef \
+        openroad -no_init -no_splash -exit -threads $route_threads -log $stage_dir/6_eco_last_pass_spef.log \
+        [file join $::flow_dir extract.tcl] >@ stdout 2>@ stderr
+    read_extraction $spef $title
+    file delete $database
+}
+
 set detours [find_detours]
-set drivers [slow_pin_drivers]
-puts "detours on paths under $last_setup_margin ns: [dict size $detours], drivers of slow pins: [dict size $drivers]"
+set drivers [limit_drivers]
+puts "detours on paths under $last_setup_margin ns: [dict size $detours], drivers of pins over a limit: [dict size $drivers]"
 
 if {[dict size $detours] || [dict size $drivers]} {
     set before [placement_snapshot]
@@ -312,20 +327,13 @@ if {[dict size $detours] || [dict size $drivers]} {
     dict for {key entry} $detours {
         mend_detour {*}$entry
     }
-    mend_slow_drivers $drivers
+    mend_limit_drivers $drivers
     global_connect
     reroute_changes $before
 
     # Hold of the changed paths on the new wires, keeping the setup margin,
     # as at the end of the eco stage
-    set changed      $stage_dir/6_eco_last_pass.odb
-    set changed_spef $stage_dir/6_eco_last_pass.spef
-    write_db $changed
-    exec env ROUTE_DB=$changed SPEF=$changed_spef \
-        openroad -no_init -no_splash -exit -threads $route_threads -log $stage_dir/6_eco_last_pass_spef.log \
-        [file join $::flow_dir extract.tcl] >@ stdout 2>@ stderr
-    read_extraction $changed_spef "rerouted database after the last repairs"
-    file delete $changed
+    extract_again "rerouted database after the last repairs"
     # The host inputs' second minimum delay of the eco stage, for scan shift
     source /opt/signoff/sdc.tcl
     set host_inputs [get_ports -filter "direction == input" s_axil_*]
@@ -334,6 +342,30 @@ if {[dict size $detours] || [dict size $drivers]} {
     global_route -start_incremental
     repair_timing -hold -hold_margin $hold_margin_eco -setup_margin $last_setup_margin -verbose
     reroute_changes $before
+}
+
+# ------------------------------------------------------------------------------
+# Limits on the final wires
+# ------------------------------------------------------------------------------
+
+# The hold buffers and reroutes above change loads and wires again: in r33
+# they left a buffer at 602 fF against its 600 fF limit, which sign-off
+# found. The result is extracted and its limits read once more, and what is
+# over is mended and routed; the pins still over after that are listed for
+# sign-off to judge.
+extract_again "database before the last limit check"
+set drivers [limit_drivers]
+puts "drivers of pins over a limit on the final wires: [dict size $drivers]"
+if {[dict size $drivers]} {
+    set before [placement_snapshot]
+    remove_fillers
+    global_route -start_incremental
+    mend_limit_drivers $drivers
+    global_connect
+    reroute_changes $before
+    extract_again "database after the last limit repair"
+    set drivers [limit_drivers]
+    puts "drivers of pins over a limit after the last repair: [dict size $drivers]"
 }
 
 finish_eco_route eco_last
