@@ -238,8 +238,9 @@ of the Voice array specification, section 8.4.
 |      | ns from the mean and 49 clock pins       |          | registers of each gate are balanced as | and r29: clocks 21 of 21. The      |
 |      | reached 283 ps of slew at typical. The   |          | a group with delay buffers ahead of    | sinks of core_clk still spread     |
 |      | slew repair skipped the clock gates'     |          | the gate, leaf slew is built to 0.14   | over 1.47 ns at slow (r29), above  |
-|      | nets and the port step could not delay   |          | ns at slow, and the eco stage splits   | the 0.5 ns aim; open as an aim.    |
-|      | early branches.                          |          | routed leaves over 0.18 ns at slow     |                                    |
+|      | nets and the port step could not delay   |          | ns at slow, and the eco stage moves or | the 0.5 ns aim; open as an aim.    |
+|      | early branches.                          |          | clones the drivers of routed leaves    |                                    |
+|      |                                          |          | over 0.18 ns at slow                   |                                    |
 |      |                                          |          | (section 9.6). The tree has no trunk   |                                    |
 |      |                                          |          | of its own.                            |                                    |
 +------+------------------------------------------+----------+----------------------------------------+------------------------------------+
@@ -315,16 +316,16 @@ of the Voice array specification, section 8.4.
 | D3   | The clock tree was the builder's stock   | high     | A designed tree (section 9.6): a trunk | Run r30 clock tree: on the         |
 |      | clusters with patches: 3,834 cells for   |          | from clk through the gaps, 16 regions  | placement estimate (t12) 0.496 ns  |
 |      | 10,655 sinks, insertion 2.31 to 3.78 ns  |          | with local roots for gates, ungated    | spread, 0.221 ns worst slew.       |
-|      | with 1.47 ns of spread at slow, 0.420 ns |          | registers, each macro and the falling- | Routed in r31 (trunk at the        |
-|      | of clock slew, and a 55-buffer delay     |          | edge registers, leaf clusters of at    | default width): 1.207 ns spread    |
-|      | chain on ctrl_clk.                       |          | most 8, and delay buffers that bring   | and 0.471 ns worst slew at slow,   |
-|      |                                          |          | every sink within 0.35 ns of the       | insertion 2.90 ns mean; sign-off's |
-|      |                                          |          | latest, on the placement estimate.     | clock check fails (port registers  |
-|      |                                          |          | ctrl_clk is matched by delay cells.    | 0.533 ns from the mean, 181 ps at  |
-|      |                                          |          | The constraints set a 0.30 ns clock-   | typical), so the routed limits and |
-|      |                                          |          | path slew limit that the clock report  | the aim are open. A balance on the |
-|      |                                          |          | checks at every tree pin.              | routed lengths stopped with        |
-|      |                                          |          |                                        | EST-0104 (t14, t15).               |
+|      | with 1.47 ns of spread at slow, 0.420 ns |          | registers, each macro and the falling- | Routed in r33 (trunk at the        |
+|      | of clock slew, and a 55-buffer delay     |          | edge registers, leaf clusters of at    | default width): 1.063 ns spread    |
+|      | chain on ctrl_clk.                       |          | most 8, and delay buffers that bring   | and 0.474 ns worst slew at slow,   |
+|      |                                          |          | every sink within 0.35 ns of the       | insertion 2.89 ns mean; sign-off's |
+|      |                                          |          | latest, on the placement estimate.     | clock check passes (port registers |
+|      |                                          |          | ctrl_clk is matched by delay cells.    | within 0.238 ns, 127.5 ps at       |
+|      |                                          |          | The constraints set a 0.30 ns clock-   | typical), the routed spread and    |
+|      |                                          |          | path slew limit that the clock report  | slew limits and the aim are open.  |
+|      |                                          |          | checks at every tree pin.              | A balance on the routed lengths    |
+|      |                                          |          |                                        | stopped with EST-0104 (t14, t15).  |
 |      |                                          |          |                                        |                                    |
 +------+------------------------------------------+----------+----------------------------------------+------------------------------------+
 | D4   | Every interface had -min 0.0 against the | high     | Hold budgets of -(pin skew 0.10 + hold | Constraints changed and repaired   |

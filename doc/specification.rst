@@ -1415,6 +1415,16 @@ Control clock           An ``sg13g2_buf_16`` at the ``ctrl_clk`` port drives its
                         at the slow corner. The delay cell scales 2.3 to 2.4
                         times from slow to fast in the kit's tables, about as
                         the core tree does.
+Routed leaves           In the eco stage, on the extracted wires, a leaf net
+                        into registers whose loads see more than 0.18 ns at the
+                        slow corner gets ``sg13g2_buf_16`` as its driver. A
+                        driver of that size moves to the centre of its loads,
+                        and where they spread over 150 um the farther half
+                        along the longer side goes to a copy of the driver at
+                        its own centre, fed from the same net. The branch
+                        buffer ahead gets ``sg13g2_buf_16``. No register gains
+                        a stage. The leaves are extracted and read again after
+                        each repair, up to three repairs.
 ======================  =======================================================
 
 The limits are given below. The clock-path slew limit is set in the

@@ -10,35 +10,33 @@ the host loads state and coefficients over AXI4-Lite. The block is one flat
 hard macro in IHP SG13G2 at 117.5 MHz, with 14 `RM_IHPSG13_1P_512x64_c2_bm_bist`
 macros, full scan and memory BIST.
 
-![Voice array as routed, run r31: cache macros in two pair rows, state and coefficient macros in the south row, the refill logic in the west strip and the decoder, directory and mix accumulators in the east column](runs/layout.png)
+![Voice array as routed, run r33: cache macros in two pair rows, state and coefficient macros in the south row, the refill logic in the west strip and the decoder, directory and mix accumulators in the east column](runs/layout.png)
 
 `make signoff` rebuilds the block from a clean checkout to a routed GDS and
 runs the whole `signoff` run and every own check. The present layout is run
-r31: the flow of commit 7c63152 from synthesis to GDS, then `make signoff`
-on that build with `--record` added to the `signoff` run
-(`runs/r31_rtl_mends.rst`). It carries the RTL mends of the AXI valid outputs
-in reset and of the 6-lane windows over three blocks (RTL a965416), and the
-flow of the release 1.1 work: the designed clock tree, the reinforced grid,
-the corrected current model, hold budgets of -0.15 ns and the eco stage's
-hold repair after its last reroute. Its sign-off is **SIGNOFF FAIL**: 28
-checks pass (drc and lvs among them), frozen, levels, faults and record are
-not applicable (record wrote `runs/signoff.csv`), and clocks and rebuilt
-fail. rebuilt compared the build with release 1.0's views, and passes with
-r31's views committed after it (`signoff --only rebuilt`). The clock check's
-two items are listed in `signoff/pending` (Status, below), which the run
-did not yet have, so the block is not signed off. Of the own checks the
-floorplan, four-state, TopMetal2 and (after the tracer was mended) scan
-shift and scan capture checks pass, the load case passes on every source,
-the BIST netlist, timed BIST and timed scan shift checks (slow and fast) and
-check-views pass. The clock report fails on the clock-path slew. The trial
-top (check-views-top) first failed on `s_axil_bvalid`, because the model
-generator took the arrival of `ctrl_rst_n` through the gate on that output
-into its clock-to-output arcs (`runs/r31_views_reset_arcs.rst`). With the
-generator mended, the models in `views/` were written again from r31's
-database, and check-views-top passes at slow and fast. The commits after
-7c63152 change only documents, the committed views and sign-off record from
-r31, the scan-chain tracer of the own checks and the clock-to-output arcs of
-the model generator.
+r33: `make signoff` of commit d5fe51a with `--record` added to the
+`signoff` run (`runs/r33_clock_leaves.rst`). Its stages from synthesis to
+detailed route have the inputs of r31 (the flow of commit 7c63152, RTL
+a965416) and were taken from r31's build by their input stamps; the eco
+stage with the moved and cloned clock leaves, the eco-last stage, the GDS
+and the views were built for r33 from commit a2756d6, whose flow files
+d5fe51a keeps. The layout carries the RTL mends of the
+AXI valid outputs in reset and of the 6-lane windows over three blocks, and
+the flow of the release 1.1 work: the designed clock tree, the reinforced
+grid, the corrected current model, hold budgets of -0.15 ns and the eco
+stage's hold repair after its last reroute. Its sign-off is
+**SIGNOFF PASS**: 30 checks pass (slack, clocks, electrical, drc, lvs and
+rebuilt among them), and frozen, levels, faults and record are not
+applicable (record wrote `runs/signoff.csv`). Setup is +0.049 ns and hold +0.044 ns, the port registers lie
+within 0.238 ns of their mean and the clock pins reach 127.5 ps at
+typical. Of the own checks, the clock report fails on the routed tree's
+clock-path slew, which `signoff/pending` lists with its spread and the other
+open rows (Status, below); the floorplan, scan shift, scan capture,
+four-state, TopMetal2, load-case, BIST netlist, timed BIST and scan shift
+(slow and fast), check-views and trial-top (check-views-top) checks pass.
+`make signoff` therefore ends with an error from the clock report alone.
+The commits after d5fe51a change only documents and the sign-off record
+from r33.
 
 Release 1.0 is commit 11673db, built by run r27, and the closing run r29
 (`make signoff` of commit c31aec8) repeated it with **SIGNOFF PASS** and
@@ -54,7 +52,7 @@ are `doc/release_notes.rst`. Release 1.1 is not built.
 | Sign-off | SIGNOFF PASS, 30 checks passed |
 | Release bars (`--release`) | SIGNOFF PASS, 30 checks passed |
 | Own checks | all pass except the load case on the RTL register activity |
-| Deliverables | `views/` at commit 11673db (LEF, Liberty, SDC; the folder now holds r31's); GDS, netlist and SPEF by SHA-256 in `doc/release_manifest.rst` |
+| Deliverables | `views/` at commit 11673db (LEF, Liberty, SDC; the folder now holds r33's); GDS, netlist and SPEF by SHA-256 in `doc/release_manifest.rst` |
 | Open | load-case drop and current density on the RTL register activity; the core clock's 0.5 ns spread aim |
 
 Closed in the release: the specification and review table, the Murphi
@@ -79,68 +77,72 @@ and the fast cell delays, and both pass at each corner. The closing run r29,
 `make signoff` of commit c31aec8 with all of these checks, repeated r27's
 database and passed every one of them.
 
-## Clock tree and eco stage of r31
+## Clock tree and eco stage of r33
 
-The designed tree of the release 1.1 work, routed and signed off for the
-first time in r31, against its own targets. Clock figures are from
-`make report-clock-tree` on r31's final database with its extracted
-parasitics.
+The designed tree of the release 1.1 work, routed, against its own targets.
+Clock figures are from `make report-clock-tree` on r33's final database with
+its extracted parasitics; r31 is the same tree before the eco stage moved
+and cloned its slow leaves.
 
-| Item | Target | r31 |
-|---|---|---|
-| core_clk sink spread | at most 0.5 ns, routed | 1.207 ns at slow (2.616 to 3.823 ns), 0.649 ns at fast |
-| Clock-path slew at slow | 0.30 ns at every tree pin (constraints, clock report) | core_clk 0.471 ns (14 pins over), ctrl_clk 0.340 ns at its root buffer's input, scan_clk 15 pins over |
-| Insertion delay at slow | aim 2.5 ns | core_clk 2.899 ns mean, 3.823 ns latest; ctrl_clk 3.037 ns mean |
-| Clock cells | leaves of at most 8 sinks | 3,147 buffers, 12 inverters and 127 gates on core_clk; 44 buffers and 2 gates on ctrl_clk |
-| Sign-off clocks | port registers within 0.5 ns of the mean; clock-pin slew 150 ps at typical | fail: 0.533 ns (4 of 246 port registers), 181 ps at typical (17 pins) |
-| Whole flow on the new grid and tree | routed, eco, GDS | passes, after the changes of attempts a to c of the run record (reset pins among the port registers, false paths through the reset gates, trunk at the default width, clock cells held in the eco stage, port-only nets upsized) |
+| Item | Target | r33 | r31 |
+|---|---|---|---|
+| core_clk sink spread | at most 0.5 ns, routed | 1.063 ns at slow (2.618 to 3.681 ns), 0.607 ns at fast | 1.207 ns at slow, 0.649 ns at fast |
+| Clock-path slew at slow | 0.30 ns at every tree pin (constraints, clock report) | core_clk 0.474 ns (12 pins over), ctrl_clk 0.340 ns at its root buffer's input, scan_clk 13 pins over | core_clk 0.471 ns (14 pins), scan_clk 15 pins |
+| Insertion delay at slow | aim 2.5 ns | core_clk 2.894 ns mean, 3.681 ns latest; ctrl_clk 3.040 ns mean | 2.899 ns mean, 3.823 ns latest |
+| Clock cells | leaves of at most 8 sinks | 3,130 buffers, 12 inverters and 127 gates on core_clk; 44 buffers and 2 gates on ctrl_clk | 3,147 buffers |
+| Sign-off clocks | port registers within 0.5 ns of the mean; clock-pin slew 150 ps at typical | pass: 0.238 ns (core_clk, slow), 0.182 ns (ctrl_clk); 127.5 ps at typical | fail: 0.533 ns, 181 ps |
+| Eco stage's clock leaves | every leaf into registers at most 0.18 ns at slow, extracted | 14 over at first: 3 drivers upsized, 11 moved to their loads and 5 cloned; 3 moved again on the second reading, none over on the third | 14 over: 3 upsized, 11 split behind new buffers; not read again |
+| Eco-last stage | no setup path under 0.05 ns, no pin over its limit, on the flow's extraction | 2 detours cloned, 1 slow driver buffered, 24 hold buffers, 1 buffer upsized for capacitance; +0.050 ns setup at the end | stage not in the flow |
 
 ## Targets and results
 
-The figures of this table are run r31's, the present layout, unless a row
+The figures of this table are run r33's, the present layout, unless a row
 names another run. Timing is `signoff`'s, with extracted parasitics at the
-slow (1.08 V, 125 C), typical and fast corners and 5% OCV. Run r31 is the
-flow of commit 7c63152 from synthesis to GDS, then `make signoff` on that
-build with `--record` added (`runs/r31_rtl_mends.rst`). Run r29 is release
-1.0's closing run, `make signoff` of commit c31aec8 in a fresh clone
-(`runs/r29_closing_run.rst`).
+slow (1.08 V, 125 C), typical and fast corners and 5% OCV. Run r33 is
+`make signoff` of commit d5fe51a with `--record` added, on r31's stages up
+to detailed route and r33's eco, eco-last and GDS (`runs/r33_clock_leaves.rst`).
+Run r29 is release 1.0's closing run, `make signoff` of commit c31aec8 in a
+fresh clone (`runs/r29_closing_run.rst`).
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Voices a frame | 512 | 512 | bench `test=workload`, sign-off of r31 |
+| Voices a frame | 512 | 512 | bench `test=workload`, sign-off of r33 |
 | Slot latency, state read to mix accumulate | at most 28 cycles | 24 | same run |
 | Strobe to last mix beat | at most 2,100 cycles | 2,088 | same run |
-| Bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 15 of 15 bench items; by the design's bench alone 99.7% lines, 99.3% branches and 96.7% of the mutants; with the probed bench 100% lines, 99.7% branches and every mutant | r31 |
-| Netlist simulation | the bench on the synthesized and final netlists | 22 of 22 runs pass | r31 |
-| Equivalence, RTL match | proved | equiv and rtl pass | r31 |
-| Core clock, setup at slow with 5% OCV | 8.51 ns, WNS >= 0 | +0.012 ns (func and bist) | r31 |
-| Hold at slow and fast | >= 0 | +0.044 ns (shift, fast); func and bist +0.144 ns (fast) | r31 |
-| Clocks | port registers within 0.5 ns of the mean; clock-pin slew 150 ps at typical | **fail**: 4 of 246 core_clk port registers up to 0.533 ns from the mean at slow, 17 clock pins up to 181 ps at typical; the sinks spread 1.207 ns at slow and 14 tree pins exceed the 0.30 ns clock-path limit (`make report-clock-tree`) | r31 (pending rows) |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass (28 of 28 items) | r31 |
-| Port budgets and constraints | 4.7, 3.4 and 8.5 ns | sdc, constrained and exceptions pass | r31 |
-| Crossings, structure | listed schemes; no unlisted latch, constant or unread port | pass | r31 |
-| Utilization | 52% at start | 53.0% placed, 55.4% routed | r31 |
-| Outline | 1.6:1 | core 3,157.44 x 1,976.94 um (frozen) | r31, floorplan check |
-| Size | planned 32,000 instances; bar 64,000 | 53,372 cells after synthesis without buffers and ties (size passes) | r31 |
-| Global-route overflow | 0 | 0 (32.57% of the resources) | r31 |
-| Routing, antennas | clean | pass (routing, antenna; 0 router violations) | r31 |
-| DRC, LVS | clean | lvs and drc pass (0 markers); the command does not check density | r31 |
-| Power and static IR drop, workload | 1.6% at 1 x | 88.2 mW from the gate-level workload (clock network 27.3 mW), every filter at maximum resonance; ir passes (0.31%) | r31 (r29: 84.8 mW) |
-| Static IR drop and electromigration, both load cases | 2% at 1.25 x; 70% of the DC limit | pass on every source: workload gate-level 0.46%, timed netlist 0.53%, propagated RTL 0.86% (38.8%, Metal1); BIST gate-level 1.06%, propagated RTL 1.10% (36.1%, Metal5), all VDD | `make check-load-case-ir` on r31 (run record r31; `runs/load_case_ir.rst` is still r29's page) |
-| Scan, four-state on the final netlist | chains intact; no unknown control output | 8 chains intact; no unknown control output in 411 edges (zero-delay) | own checks on r31, scan chains after the tracer was mended |
-| Scan capture on the final netlist | every captured bit equal to the RTL clocked once from the same state | pass (zero-delay, 2 patterns) | `make check-scan-capture` on r31 |
-| BIST on the final netlist | bist_fail 0 | bist_done 5,128 cycles after bist_start, bist_fail 0 and BIST_FAIL_MAP 0 on 14 macros (zero-delay) | `make check-bist-netlist` on r31 |
-| Scan shift and BIST with cell delays | as at zero delay, no unknown output | slow and fast: scan chains intact, `bist_done` 5,128 cycles after `bist_start` as at zero delay | `make check-scan-timed` and `make check-bist-netlist-timed` on r31 |
-| Views read back in a trial top | port timing within 0.10 ns of flat timing | pass: largest difference -0.036 ns (slow, `s_axil_arvalid` setup) and -0.006 ns (fast); `s_axil_bvalid` within 0.023 ns; check-views passes | `make check-views-top` on r31's views from the mended generator |
-| Hand-off views | LEF with taps, Liberty per corner, netlist, SPEF, SDC | built from r31 and committed in `views/`, the models written again by the mended generator; sign-off's rebuilt check passes on them (`signoff --only rebuilt`) | r31 |
-| TopMetal2 | nothing drawn | no shape | `make check-topmetal2` on r31 |
+| Bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 15 of 15 bench items; by the design's bench alone 99.7% lines, 99.3% branches and 96.7% of the mutants; with the probed bench 100% lines, 99.7% branches and every mutant | r33 |
+| Netlist simulation | the bench on the synthesized and final netlists | 22 of 22 runs pass | r33 |
+| Equivalence, RTL match | proved | equiv and rtl pass | r33 |
+| Core clock, setup at slow with 5% OCV | 8.51 ns, WNS >= 0 | +0.049 ns (func and bist) | r33 |
+| Hold at slow and fast | >= 0 | +0.044 ns (shift, fast) | r33 |
+| Clocks | port registers within 0.5 ns of the mean; clock-pin slew 150 ps at typical | pass (21 of 21): core_clk port registers within 0.238 ns of the mean at slow, ctrl_clk within 0.182 ns; clock-pin slew 127.5 ps at typical. The sinks still spread 1.063 ns at slow and 12 core_clk tree pins exceed the 0.30 ns clock-path limit (`make report-clock-tree`, pending rows) | r33 |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass (28 of 28 items) | r33 |
+| Port budgets and constraints | 4.7, 3.4 and 8.5 ns | sdc, constrained and exceptions pass | r33 |
+| Crossings, structure | listed schemes; no unlisted latch, constant or unread port | pass | r33 |
+| Utilization | 52% at start | 53.0% placed, 55.4% routed | r33 |
+| Outline | 1.6:1 | core 3,157.44 x 1,976.94 um (frozen) | r33, floorplan check |
+| Size | planned 32,000 instances; bar 64,000 | 53,372 cells after synthesis without buffers and ties (size passes) | r33 |
+| Global-route overflow | 0 | 0 (32.57% of the resources) | r31's global route, which r33 keeps |
+| Routing, antennas | clean | pass (routing 6 of 6, antenna; 0 router violations) | r33 |
+| DRC, LVS | clean | lvs and drc pass (0 markers); the command does not check density | r33 |
+| Power and static IR drop, workload | 1.6% at 1 x | 88.2 mW from the gate-level workload (clock network 27.3 mW), every filter at maximum resonance; ir passes (0.31% VDD, 0.28% VSS) | r33 (r29: 84.8 mW) |
+| Static IR drop and electromigration, both load cases | 2% at 1.25 x; 70% of the DC limit | pass on every source: workload gate-level 0.46%, timed netlist 0.53%, propagated RTL 0.86% (38.8%, Metal1); BIST gate-level 1.06%, propagated RTL 1.10% (36.1%, Metal5), all VDD | `make check-load-case-ir` on r33 (`runs/load_case_ir.rst` is still r29's page) |
+| Scan, four-state on the final netlist | chains intact; no unknown control output | 8 chains intact; no unknown control output in 411 edges (zero-delay) | own checks on r33 |
+| Scan capture on the final netlist | every captured bit equal to the RTL clocked once from the same state | pass: 21,418 captured bits, 0 differ (zero-delay, 2 patterns) | `make check-scan-capture` on r33 |
+| BIST on the final netlist | bist_fail 0 | bist_done 5,128 cycles after bist_start, bist_fail 0 and BIST_FAIL_MAP 0 on 14 macros (zero-delay) | `make check-bist-netlist` on r33 |
+| Scan shift and BIST with cell delays | as at zero delay, no unknown output | slow and fast: scan chains intact, `bist_done` 5,128 cycles after `bist_start` as at zero delay | `make check-scan-timed` and `make check-bist-netlist-timed` on r33 |
+| Views read back in a trial top | port timing within 0.10 ns of flat timing | pass: largest difference -0.036 ns (slow, `s_axil_arvalid` setup) and -0.006 ns (fast); `s_axil_bvalid` within 0.022 ns; check-views passes | `make check-views-top` on r33 |
+| Hand-off views | LEF with taps, Liberty per corner, netlist, SPEF, SDC | built from r33 and committed in `views/`; sign-off's rebuilt check passes on them (7 of 7) | r33 |
+| TopMetal2 | nothing drawn | no shape | `make check-topmetal2` on r33 |
 
 ## RTL freeze
 
 The RTL is frozen at commit a965416. It changed after the first freeze
 (30ded86) for two faults that cases run against the requirements found: the
 AXI valid outputs during a reset and the 6-lane windows that span three blocks
-(run record r31). The outline, macros and taps did not change. The die is
+(run record r31). The mended RTL was laid out by a new run from synthesis
+(r31, then r33 from its detailed route), not by an ECO of release 1.0's
+database, so no ECO script or metal patch stands for the mends. The outline,
+macros and taps did not change. The die is
 3,177.60 x 1,999.62 um and the
 core 3,157.44 x 1,976.94 um from (10.08, 11.34), at 51.9% utilization after
 floorplan and 1.60:1. The ten supply taps are TopMetal1 block pins, 10 um wide
@@ -160,29 +162,29 @@ a review finding or a failing test.
 ## Status
 
 Release 1.0 (r27) and the closing run r29 are signed off with every own
-check passing. The present layout r31 is not signed off, and
-`signoff/pending` lists what it leaves open:
+check passing. The present layout r33 is signed off by the `signoff` run
+(**SIGNOFF PASS**, 30 checks). `signoff/pending` lists what its own checks
+and aims leave open:
 
-- Sign-off's clock check fails on r31. Four port registers of the core
-  clock (`beat_data`) lie up to 0.533 ns from the mean at slow against
-  0.5 ns, and 17 clock pins of control-domain leaves reach 181 ps at typical
-  against 150 ps. The eco stage upsizes a slow leaf's driver once and does
-  not split the leaf again when the larger driver is still slow.
 - The designed clock tree meets its spread and slew limits on the placement
-  estimate only. Routed in r31 it spreads 1.207 ns at slow, 14 tree pins of
-  the core clock reach up to 0.471 ns of slew against the 0.30 ns clock-path
-  limit, and the root buffer of ctrl_clk sees 0.340 ns behind the long wire
-  from the port. A balance on the routed lengths stopped with EST-0104 in two
-  attempts (t14, t15). The insertion delay, 2.899 ns mean at slow, is above
-  the 2.5 ns aim, and the clock power has not been measured apart from
-  sign-off's total.
+  estimate only. Routed in r33 it spreads 1.063 ns at slow, 12 tree pins of
+  the core clock reach up to 0.474 ns of slew against the 0.30 ns clock-path
+  limit (`make report-clock-tree` fails), and the root buffer of ctrl_clk
+  sees 0.340 ns behind the long wire from the port. A balance on the routed
+  lengths stopped with EST-0104 in two attempts (t14, t15). The insertion
+  delay, 2.894 ns mean at slow, is above the 2.5 ns aim. The clock network's
+  27.3 mW is summed from sign-off's power of each instance over its clock
+  group; no clock power of its own is measured.
 - The published insertion delay, the model's input hold at each port and
-  the trial top at slow and fast (D4) have not been redone on r31's views.
+  the trial top's own hold at slow and fast (D4) have not been redone on
+  r33's views.
 - The worst setup path (directory select) has a placement fix on trial at
-  global placement and clock tree only; it is not in the flow.
+  global placement and clock tree only; it is not in the flow, and r33 meets
+  setup there through the eco-last stage's detour repair.
 - Release 1.1 is not built: one `make signoff` of one commit with the
   release bars, `runs/signoff.csv` recorded from it and the manifest written
-  from it (release notes, section 1.3).
+  from it (release notes, section 1.3). The release bars admit no open
+  item, and the rows above are open.
 
 ## Other lane counts
 
@@ -201,7 +203,7 @@ exceed the 64,000 of the size bar, which sign-off applies at 4 lanes.
 | LANES | Taps | Macros | Cells | Flops | Bench |
 |---|---|---|---|---|---|
 | 3 | 12 | 14 | 49,073 | 10,573 | 5 of 5 runs pass |
-| 4 | 16 | 14 | 53,376 | 10,724 | 15 of 15 sign-off bench items pass (r31) |
+| 4 | 16 | 14 | 53,376 | 10,724 | 15 of 15 sign-off bench items pass (r33) |
 | 5 | 20 | 15 | 56,221 | 11,137 | 5 of 5 runs pass |
 | 6 | 24 | 15 | 64,189 | 12,352 | 5 of 5 runs pass |
 
@@ -217,16 +219,22 @@ early bits kept over a key-on) and fails unless the bench catches every one.
 
 These were found by the runs or by reading, and are not yet answered.
 
-- Setup margin rests on the eco stage's sizing to 0.05 ns. Before it, the
-  routed database read -0.452 ns on the flow constraints (r21), and the
+- Setup margin rests on the eco stage's sizing to 0.05 ns and on the
+  eco-last stage's repair of detours. Before them, the routed database read
+  -0.452 ns on the flow constraints (r21) and -0.506 ns in r33, and the
   macro reads remain the longest paths (6.8 ns access at slow). The worst
-  path fans `directory.part[0].select` out to eight 64:1 muxes; a placement
-  with the directory cut into tiles took placed WNS from -4.024 to +0.141 ns
-  but left that path the worst after the clock tree (+0.042 ns), and it has
-  not been routed (run record r30 eco hold).
+  path fans `directory.part[0].select` out to eight 64:1 muxes; in r33 its
+  NAND gate and buffer were placed 1.8 mm away beside the gate's other load,
+  and the eco-last stage cloned them back beside the path. A placement with
+  the directory cut into tiles took placed WNS from -4.024 to +0.141 ns but
+  left that path the worst after the clock tree (+0.042 ns), and it has not
+  been routed (run record r30 eco hold).
 - The designed clock tree is balanced on the placement estimate, which
-  misses the routed detours of the trunk and its branches (r31: 1.207 ns of
-  spread routed; r29, with the builder's stock tree, 1.47 ns). Its trunk
+  misses the routed detours of the trunk and its branches (r33: 1.063 ns of
+  spread routed; r29, with the builder's stock tree, 1.47 ns). The tree
+  step leaves some leaf drivers of gated branches in a channel 500 to
+  1,000 um from their registers (r31); the eco stage moves them to their
+  loads after routing, on the extracted wires, and not before. Its trunk
   takes the default width and spacing, since under a rule of twice both the
   eco stage's detailed reroute stopped with DRT-0206 on the trunk nets, and
   the eco stage holds every clock cell in place.
@@ -234,10 +242,16 @@ These were found by the runs or by reading, and are not yet answered.
   AXI valid outputs low are false paths (constraints, with the reason), and
   only the bench (`test=reset_valid`) checks that the outputs are low while
   the pins are low.
-- The eco stage mends limit faults by script (a buffer for the far loads of
-  an overloaded net, the next drive strength for a slow driver, a split of a
-  slow clock leaf) because repair_design stops on the routed database with
-  RSZ-0074. It reads the limits as the functional mode holds the test pins.
+- The eco and eco-last stages mend limit faults by script (a buffer for the
+  far loads of an overloaded net, the next drive strength for a slow
+  driver, a moved or cloned driver of a slow clock leaf) because
+  repair_design stops on the routed database with RSZ-0074. They read the
+  limits as the functional mode holds the test pins. The eco-last stage's
+  detour repair copies the cells of a failing path by script, since the eco
+  stage's setup repair runs with sizing and pin swaps alone. The antenna, metal space
+  and fill steps stand twice, in `flow/eco.tcl` and in `flow/eco_route.tcl`
+  for the eco-last stage: folding the eco stage onto the shared procedures
+  changes its input stamp and runs it again, which has not been done.
 - The detailed router reports no violation where the kit's deck finds a
   notch (a 5 nm jog on Metal2 in r15). The eco stage checks Metal2 to Metal5
   against the kit's space rule with KLayout and routes the nets at its
