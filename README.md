@@ -250,8 +250,10 @@ These were found by the runs or by reading, and are not yet answered.
   detour repair copies the cells of a failing path by script, since the eco
   stage's setup repair runs with sizing and pin swaps alone. The antenna, metal space
   and fill steps stand twice, in `flow/eco.tcl` and in `flow/eco_route.tcl`
-  for the eco-last stage: folding the eco stage onto the shared procedures
-  changes its input stamp and runs it again, which has not been done.
+  for the eco-last stage, and so do the next-drive search, the limit report
+  reading and the extraction session, in `flow/eco_limits.tcl` and
+  `flow/eco_last.tcl`: folding the eco stage onto shared procedures changes
+  its input stamp and runs it again, which has not been done.
 - The detailed router reports no violation where the kit's deck finds a
   notch (a 5 nm jog on Metal2 in r15). The eco stage checks Metal2 to Metal5
   against the kit's space rule with KLayout and routes the nets at its
