@@ -101,6 +101,49 @@ proc slow_clock_leaves {} {
 set slow_nets [slow_clock_leaves]
 puts "clock leaves over $clock_slew_eco ns: [llength $slow_nets]"
 
+# Every other pin of the three trees is held to the clock-path limit of the
+# constraints, 0.30 ns in every mode, on the routed wires. The tree step
+# builds to 0.22 ns on the placement estimate, and the routed nets into
+# branch buffers, trunks, spines and roots read up to 0.47 ns at slow in run
+# r33 (a 1,000 um trunk arm, a 640 um net from a buf_8). A net with a load
+# over clock_branch_slew_eco at the slow corner is mended below; the target
+# keeps 0.03 ns for the routes that later steps change near these nets.
+set clock_branch_slew_eco 0.27
+proc slow_clock_branches {} {
+    global block clock_branch_slew_eco
+    set slow_branches {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set leaf 1
+        set worst 0.0
+        set over {}
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            set master [[$term getInst] getMaster]
+            if {[$master isBlock] || ![$master isSequential]} {
+                set leaf 0
+            }
+            set name "[[$term getInst] getName]/[[$term getMTerm] getName]"
+            set pin  [sta::find_pin $name]
+            if {$pin eq "NULL" || $pin eq ""} {
+                error "clock net [$net getName]: no timing pin $name"
+            }
+            set slew [get_property $pin slew_max]
+            set worst [expr {max($worst, $slew)}]
+            if {$slew > $clock_branch_slew_eco} {
+                lassign [$term getAvgXY] found x y
+                lappend over [list $x $y $name $slew]
+            }
+        }
+        # Nets into registers alone are leaves, mended to their own target
+        if {$leaf || ![llength $over]} continue
+        lappend slow_branches [list $net [driver_of $net] $over $worst]
+    }
+    return $slow_branches
+}
+set slow_branches [slow_clock_branches]
+puts "clock nets above the leaves over $clock_branch_slew_eco ns: [llength $slow_branches]"
+
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
@@ -327,21 +370,161 @@ proc mend_clock_leaves {slow_nets} {
     global_connect
     puts "clock leaves: $upsized drivers upsized, $moved moved, $cloned cloned, $branches branch drivers upsized"
 }
+
+# A slow branch net driven by a buffer gets the strongest size. Where its
+# driver has that size already, or is a clock gate, a mux or a port, its
+# wires set its slew, and each group of its loads over the target (loads
+# within clock_repeater_reach of the group's slowest one) goes behind a
+# repeater of the strongest size halfway along the wire to them: this
+# halves the wire's delay, which grows with the square of its length, and
+# the repeater's own delay about makes up for it. Loads within
+# clock_repeater_near of the driver wait for the next reading, since their
+# slew comes from the far loads' wire. A repeater goes on the first point
+# along either L-shaped route from the driver to the group that lies
+# clear of the macros and their halo.
+set clock_repeaters      0
+set clock_repeater_reach [dbu 150]
+set clock_repeater_near  [dbu 100]
+proc clear_of_macros {x y} {
+    global block macro_halo
+    set core [$block getCoreArea]
+    set room [dbu [expr {$macro_halo + 5}]]
+    if {$x < [$core xMin] + $room || $x > [$core xMax] - $room || $y < [$core yMin] + $room || $y > [$core yMax] - $room} {
+        return 0
+    }
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {$x > [$box xMin] - $room && $x < [$box xMax] + $room && $y > [$box yMin] - $room && $y < [$box yMax] + $room} {
+            return 0
+        }
+    }
+    return 1
+}
+proc repeater_site {x0 y0 x1 y1} {
+    set dx [expr {$x1 - $x0}]
+    set dy [expr {$y1 - $y0}]
+    set length [expr {abs($dx) + abs($dy)}]
+    foreach share {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7} {
+        set run [expr {$share * $length}]
+        # Along x first, then y; and along y first, then x
+        foreach first {x y} {
+            set along [expr {$first eq "x" ? abs($dx) : abs($dy)}]
+            set step  [expr {min($run, $along)}]
+            set rest  [expr {$run - $step}]
+            if {$first eq "x"} {
+                set x [expr {$x0 + ($dx < 0 ? -$step : $step)}]
+                set y [expr {$y0 + ($dy < 0 ? -$rest : $rest)}]
+            } else {
+                set y [expr {$y0 + ($dy < 0 ? -$step : $step)}]
+                set x [expr {$x0 + ($dx < 0 ? -$rest : $rest)}]
+            }
+            set x [expr {round($x)}]
+            set y [expr {round($y)}]
+            if {[clear_of_macros $x $y]} {
+                return [list $x $y]
+            }
+        }
+    }
+    return {}
+}
+proc mend_clock_branches {slow_branches} {
+    global clock_root_buffer clock_repeaters clock_repeater_reach clock_repeater_near
+    set upsized 0
+    set added 0
+    foreach entry $slow_branches {
+        lassign $entry net driver over worst
+        if {$driver ne "NULL"} {
+            set source [$driver getInst]
+            set master [[$source getMaster] getName]
+            if {[regexp {^sg13g2_buf_} $master] && $master ne $clock_root_buffer} {
+                replace_cell [$source getName] $clock_root_buffer
+                puts [format "clock net %s: slew %.3f ns, driver %s %s -> %s" \
+                    [$net getName] $worst [$source getName] $master $clock_root_buffer]
+                incr upsized
+                continue
+            }
+            set source_name [$source getName]
+            lassign [$driver getAvgXY] found x0 y0
+        } else {
+            set ports [$net getBTerms]
+            if {![llength $ports]} {
+                error "clock net [$net getName] has neither a driving cell nor a port"
+            }
+            set source_name [[lindex $ports 0] getName]
+            lassign [[lindex $ports 0] getFirstPinLocation] found x0 y0
+        }
+        set groups {}
+        foreach load [lsort -real -decreasing -index 3 $over] {
+            lassign $load x y
+            if {abs($x - $x0) + abs($y - $y0) <= $clock_repeater_near} continue
+            set joined 0
+            for {set index 0} {$index < [llength $groups]} {incr index} {
+                lassign [lindex [lindex $groups $index] 0] gx gy
+                if {abs($x - $gx) + abs($y - $gy) <= $clock_repeater_reach} {
+                    lset groups $index end+1 $load
+                    set joined 1
+                    break
+                }
+            }
+            if {!$joined} {
+                lappend groups [list $load]
+            }
+        }
+        if {![llength $groups]} {
+            puts [format "clock net %s: slew %.3f ns at loads beside %s, left for the next reading" \
+                [$net getName] $worst $source_name]
+            continue
+        }
+        foreach group $groups {
+            set x 0
+            set y 0
+            set pins {}
+            foreach load $group {
+                set x [expr {$x + [lindex $load 0]}]
+                set y [expr {$y + [lindex $load 1]}]
+                lappend pins [sta::find_pin [lindex $load 2]]
+            }
+            set x [expr {$x / [llength $group]}]
+            set y [expr {$y / [llength $group]}]
+            set site [repeater_site $x0 $y0 $x $y]
+            if {$site eq {}} {
+                error [format "clock net %s: no site clear of the macros between %s and (%.1f, %.1f) um" \
+                    [$net getName] $source_name [microns $x] [microns $y]]
+            }
+            lassign $site sx sy
+            set name clock_repeater_$clock_repeaters
+            insert_buffer -buffer_cell $clock_root_buffer -load_pins $pins -location [list [microns $sx] [microns $sy]] \
+                -buffer_name $name -net_name clock_repeater_net_$clock_repeaters
+            [[[[ord::get_db_block] findInst $name] findITerm X] getNet] setSigType CLOCK
+            puts [format "clock net %s: slew %.3f ns, %d loads behind %s at (%.1f, %.1f) um, %.1f um from %s" \
+                [$net getName] $worst [llength $group] $name [microns $sx] [microns $sy] \
+                [microns [expr {abs($sx - $x0) + abs($sy - $y0)}]] $source_name]
+            incr clock_repeaters
+            incr added
+        }
+    }
+    puts "clock nets above the leaves: $upsized drivers upsized, $added repeaters added"
+}
+
+# Branches first, on the places read above; the leaves then move
+mend_clock_branches $slow_branches
 mend_clock_leaves $slow_nets
 
 reroute_changes $before
 
 # ------------------------------------------------------------------------------
-# Clock leaves again, on the extracted wires
+# Clock nets again, on the extracted wires
 # ------------------------------------------------------------------------------
 
-# An upsized driver does not help a leaf whose slew its wires make: in run
+# An upsized driver does not help a net whose slew its wires make: in run
 # r31, 17 registers behind three upsized host.capture_clk leaves reached
-# 181 ps at typical at sign-off (limit 150 ps). Each result is extracted in
-# a session of its own and the leaves still over the target are mended
-# again, up to clock_leaf_passes times; those left after the last pass are
-# listed for sign-off to judge.
-set clock_leaf_passes 3
+# 181 ps at typical at sign-off (limit 150 ps), and a branch net whose
+# driver was upsized may still need a repeater. Each result is extracted in
+# a session of its own and the leaves and branch nets still over their
+# targets are mended again, up to clock_leaf_passes times; those left after
+# the last pass are listed for the clock report and sign-off to judge.
+set clock_leaf_passes 4
 set passed $stage_dir/6_eco_limits_pass.odb
 set passed_spef $stage_dir/6_eco_limits_pass.spef
 for {set pass 1} {1} {incr pass} {
@@ -349,19 +532,26 @@ for {set pass 1} {1} {incr pass} {
     exec env ROUTE_DB=$passed SPEF=$passed_spef \
         openroad -no_init -no_splash -exit -threads $route_threads -log $stage_dir/6_eco_limits_pass_spef.log \
         [file join $::flow_dir extract.tcl] >@ stdout 2>@ stderr
-    read_extraction $passed_spef "routed database after clock leaf repair $pass"
+    read_extraction $passed_spef "routed database after clock net repair $pass"
     set slow_nets [slow_clock_leaves]
     puts "clock leaves over $clock_slew_eco ns after repair $pass: [llength $slow_nets]"
-    if {![llength $slow_nets]} break
+    set slow_branches [slow_clock_branches]
+    puts "clock nets above the leaves over $clock_branch_slew_eco ns after repair $pass: [llength $slow_branches]"
+    if {![llength $slow_nets] && ![llength $slow_branches]} break
     if {$pass == $clock_leaf_passes} {
         foreach entry $slow_nets {
             lassign $entry source loads worst
             puts [format "clock leaf %s left over the target: %d loads, slew %.3f ns" [$source getName] [llength $loads] $worst]
         }
+        foreach entry $slow_branches {
+            lassign $entry net driver over worst
+            puts [format "clock net %s left over the target: %d loads, slew %.3f ns" [$net getName] [llength $over] $worst]
+        }
         break
     }
     set before [placement_snapshot]
     global_route -start_incremental
+    mend_clock_branches $slow_branches
     mend_clock_leaves $slow_nets
     reroute_changes $before
 }
