@@ -496,7 +496,9 @@ proc mend_clock_branches {slow_branches} {
             set name clock_repeater_$clock_repeaters
             insert_buffer -buffer_cell $clock_root_buffer -load_pins $pins -location [list [microns $sx] [microns $sy]] \
                 -buffer_name $name -net_name clock_repeater_net_$clock_repeaters
-            [[[[ord::get_db_block] findInst $name] findITerm X] getNet] setSigType CLOCK
+            set repeated [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+            $repeated setSigType CLOCK
+            set name [[[driver_of $repeated] getInst] getName]
             puts [format "clock net %s: slew %.3f ns, %d loads behind %s at (%.1f, %.1f) um, %.1f um from %s" \
                 [$net getName] $worst [llength $group] $name [microns $sx] [microns $sy] \
                 [microns [expr {abs($sx - $x0) + abs($sy - $y0)}]] $source_name]
