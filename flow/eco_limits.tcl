@@ -379,51 +379,58 @@ proc mend_clock_leaves {slow_nets} {
 # halves the wire's delay, which grows with the square of its length, and
 # the repeater's own delay about makes up for it. Loads within
 # clock_repeater_near of the driver wait for the next reading, since their
-# slew comes from the far loads' wire. A repeater goes on the first point
-# along either L-shaped route from the driver to the group that lies
-# clear of the macros and their halo.
+# slew comes from the far loads' wire. The repeater stands on a point clear
+# of the macros and their halo, on a 10 um grid, that adds the least
+# detour to the route from the driver to the group and then lies nearest
+# its middle; where the macros cover the box of the route, the box grows
+# by 20 um at a time.
 set clock_repeaters      0
 set clock_repeater_reach [dbu 150]
 set clock_repeater_near  [dbu 100]
 proc clear_of_macros {x y} {
-    global block macro_halo
-    set core [$block getCoreArea]
+    global block macro_halo macro_boxes
     set room [dbu [expr {$macro_halo + 5}]]
-    if {$x < [$core xMin] + $room || $x > [$core xMax] - $room || $y < [$core yMin] + $room || $y > [$core yMax] - $room} {
+    if {![info exists macro_boxes]} {
+        set core [$block getCoreArea]
+        set macro_boxes [list [list [expr {[$core xMin] + $room}] [expr {[$core yMin] + $room}] \
+                                    [expr {[$core xMax] - $room}] [expr {[$core yMax] - $room}]]]
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            set box [$inst getBBox]
+            lappend macro_boxes [list [expr {[$box xMin] - $room}] [expr {[$box yMin] - $room}] \
+                                      [expr {[$box xMax] + $room}] [expr {[$box yMax] + $room}]]
+        }
+    }
+    lassign [lindex $macro_boxes 0] xl yl xh yh
+    if {$x < $xl || $x > $xh || $y < $yl || $y > $yh} {
         return 0
     }
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        if {$x > [$box xMin] - $room && $x < [$box xMax] + $room && $y > [$box yMin] - $room && $y < [$box yMax] + $room} {
+    foreach box [lrange $macro_boxes 1 end] {
+        lassign $box xl yl xh yh
+        if {$x > $xl && $x < $xh && $y > $yl && $y < $yh} {
             return 0
         }
     }
     return 1
 }
 proc repeater_site {x0 y0 x1 y1} {
-    set dx [expr {$x1 - $x0}]
-    set dy [expr {$y1 - $y0}]
-    set length [expr {abs($dx) + abs($dy)}]
-    foreach share {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7} {
-        set run [expr {$share * $length}]
-        # Along x first, then y; and along y first, then x
-        foreach first {x y} {
-            set along [expr {$first eq "x" ? abs($dx) : abs($dy)}]
-            set step  [expr {min($run, $along)}]
-            set rest  [expr {$run - $step}]
-            if {$first eq "x"} {
-                set x [expr {$x0 + ($dx < 0 ? -$step : $step)}]
-                set y [expr {$y0 + ($dy < 0 ? -$rest : $rest)}]
-            } else {
-                set y [expr {$y0 + ($dy < 0 ? -$step : $step)}]
-                set x [expr {$x0 + ($dx < 0 ? -$rest : $rest)}]
+    set step [dbu 10]
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    for {set grow 0} {$grow <= [dbu 400]} {incr grow [dbu 20]} {
+        set best {}
+        for {set x [expr {min($x0, $x1) - $grow}]} {$x <= max($x0, $x1) + $grow} {incr x $step} {
+            for {set y [expr {min($y0, $y1) - $grow}]} {$y <= max($y0, $y1) + $grow} {incr y $step} {
+                set near [expr {abs($x - $x0) + abs($y - $y0)}]
+                set far  [expr {abs($x1 - $x) + abs($y1 - $y)}]
+                set score [expr {2 * ($near + $far - $length) + abs($near - $far)}]
+                if {$best ne {} && $score >= [lindex $best 0]} continue
+                if {[clear_of_macros $x $y]} {
+                    set best [list $score $x $y]
+                }
             }
-            set x [expr {round($x)}]
-            set y [expr {round($y)}]
-            if {[clear_of_macros $x $y]} {
-                return [list $x $y]
-            }
+        }
+        if {$best ne {}} {
+            return [lrange $best 1 2]
         }
     }
     return {}
