@@ -103,10 +103,11 @@ puts "clock leaves over $clock_slew_eco ns: [llength $slow_nets]"
 
 # Every other pin of the three trees is held to the clock-path limit of the
 # constraints, 0.30 ns in every mode, on the routed wires. The tree step
-# builds to 0.22 ns on the placement estimate, and the routed nets into
-# branch buffers, trunks, spines and roots read up to 0.47 ns at slow in run
-# r33 (a 1,000 um trunk arm, a 640 um net from a buf_8). A net with a load
-# over clock_branch_slew_eco at the slow corner is mended below; the target
+# builds to 0.22 ns on the placement estimate, and the long routed nets into
+# branch buffers, trunks, spines and roots come out above the limit: a
+# 1,000 um trunk arm from sg13g2_buf_16, or a 600 um net from sg13g2_buf_8,
+# reads 0.35 to 0.47 ns at slow. A net with a load over
+# clock_branch_slew_eco at the slow corner is mended below; the target
 # keeps 0.03 ns for the routes that later steps change near these nets.
 set clock_branch_slew_eco 0.27
 proc slow_clock_branches {} {
