@@ -1423,8 +1423,19 @@ Routed leaves           In the eco stage, on the extracted wires, a leaf net
                         along the longer side goes to a copy of the driver at
                         its own centre, fed from the same net. The branch
                         buffer ahead gets ``sg13g2_buf_16``. No register gains
-                        a stage. The leaves are extracted and read again after
-                        each repair, up to three repairs.
+                        a stage.
+Routed branches         In the same step, a clock net above the leaves (into
+                        branch buffers, trunks, spines, gates, muxes or macro
+                        clock pins) whose loads see more than 0.27 ns at the
+                        slow corner gets ``sg13g2_buf_16`` as its driver where
+                        that is a smaller buffer. Where the driver has that
+                        size, or is a gate, a mux or a port, each group of
+                        its slow loads within 150 um of each other goes
+                        behind an ``sg13g2_buf_16`` repeater halfway along
+                        the wire to them, on the point clear of the macros
+                        and their halo that adds the least detour. The
+                        leaves and branches are extracted and read again
+                        after each repair, up to four repairs.
 ======================  =======================================================
 
 The limits are given below. The clock-path slew limit is set in the
