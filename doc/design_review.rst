@@ -234,15 +234,14 @@ of the Voice array specification, section 8.4.
 |      |                                          |          | register.                              |                                    |
 +------+------------------------------------------+----------+----------------------------------------+------------------------------------+
 | C3   | In r15 core_clk arrived over 1.84 ns at  | high     | Each clock gate drives one             | Run r21: port registers 0.429 ns,  |
-|      | slow, port registers stood up to 0.662   |          | sg13g2_buf_8 beside it, the port       | 5 clock pins at 174 ps. Runs r27   |
-|      | ns from the mean and 49 clock pins       |          | registers of each gate are balanced as | and r29: clocks 21 of 21. The      |
-|      | reached 283 ps of slew at typical. The   |          | a group with delay buffers ahead of    | sinks of core_clk still spread     |
-|      | slew repair skipped the clock gates'     |          | the gate, leaf slew is built to 0.14   | over 1.47 ns at slow (r29), above  |
-|      | nets and the port step could not delay   |          | ns at slow, and the eco stage moves or | the 0.5 ns aim; open as an aim.    |
+|      | slow, port registers stood up to 0.662   |          | sg13g2_buf_8 beside it, the port       | 5 clock pins at 174 ps. Runs r27,  |
+|      | ns from the mean and 49 clock pins       |          | registers of each gate are balanced as | r29 and r35: clocks 21 of 21. The  |
+|      | reached 283 ps of slew at typical. The   |          | a group with delay buffers ahead of    | sinks' spread is the designed      |
+|      | slew repair skipped the clock gates'     |          | the gate, leaf slew is built to 0.14   | tree's limit (D3), open.           |
+|      | nets and the port step could not delay   |          | ns at slow, and the eco stage moves or |                                    |
 |      | early branches.                          |          | clones the drivers of routed leaves    |                                    |
-|      |                                          |          | over 0.18 ns at slow                   |                                    |
-|      |                                          |          | (section 9.6). The tree has no trunk   |                                    |
-|      |                                          |          | of its own.                            |                                    |
+|      |                                          |          | over 0.18 ns at slow (section 9.6), in |                                    |
+|      |                                          |          | the designed tree of D3.               |                                    |
 +------+------------------------------------------+----------+----------------------------------------+------------------------------------+
 | C4   | Static drop had no margin: BIST at 1.25  | high     | Three stacks a strap and TopMetal1     | make check-load-case-ir in the     |
 |      | times dropped 1.99% on the gate-level    |          | straps 34 um across, drawn in two      | closing run r29, with the wire     |
@@ -316,17 +315,20 @@ of the Voice array specification, section 8.4.
 | D3   | The clock tree was the builder's stock   | high     | A designed tree (section 9.6): a trunk | Run r30 clock tree: on the         |
 |      | clusters with patches: 3,834 cells for   |          | from clk through the gaps, 16 regions  | placement estimate (t12) 0.496 ns  |
 |      | 10,655 sinks, insertion 2.31 to 3.78 ns  |          | with local roots for gates, ungated    | spread, 0.221 ns worst slew.       |
-|      | with 1.47 ns of spread at slow, 0.420 ns |          | registers, each macro and the falling- | Routed in r33 (trunk at the        |
-|      | of clock slew, and a 55-buffer delay     |          | edge registers, leaf clusters of at    | default width): 1.063 ns spread    |
-|      | chain on ctrl_clk.                       |          | most 8, and delay buffers that bring   | and 0.474 ns worst slew at slow,   |
-|      |                                          |          | every sink within 0.35 ns of the       | insertion 2.89 ns mean; sign-off's |
-|      |                                          |          | latest, on the placement estimate.     | clock check passes (port registers |
-|      |                                          |          | ctrl_clk is matched by delay cells.    | within 0.238 ns, 127.5 ps at       |
-|      |                                          |          | The constraints set a 0.30 ns clock-   | typical), the routed spread and    |
-|      |                                          |          | path slew limit that the clock report  | slew limits and the aim are open.  |
-|      |                                          |          | checks at every tree pin.              | A balance on the routed lengths    |
+|      | with 1.47 ns of spread at slow, 0.420 ns |          | registers, each macro and the          | Routed in r35 (trunk at the        |
+|      | of clock slew, and a 55-buffer delay     |          | falling-edge registers, leaf clusters  | default width): every tree pin     |
+|      | chain on ctrl_clk.                       |          | of at most 8, and delay buffers that   | within the 0.30 ns clock-path      |
+|      |                                          |          | bring every sink within 0.35 ns of the | limit at slow and fast (worst      |
+|      |                                          |          | latest, on the placement estimate.     | 0.254 ns at slow, make             |
+|      |                                          |          | ctrl_clk is matched by delay cells.    | report-clock-tree passes), 0.886   |
+|      |                                          |          | The constraints set a 0.30 ns          | ns spread and insertion 2.82 ns    |
+|      |                                          |          | clock-path slew limit that the clock   | mean at slow; sign-off's clock     |
+|      |                                          |          | report checks at every tree pin, and   | check passes (port registers       |
+|      |                                          |          | the eco stage holds the routed tree's  | within 0.237 ns, 130.5 ps at       |
+|      |                                          |          | nets above the leaves to 0.27 ns at    | typical). The routed spread limit  |
+|      |                                          |          | slow with upsized drivers and          | and the insertion aim are open. A  |
+|      |                                          |          | repeaters.                             | balance on the routed lengths      |
 |      |                                          |          |                                        | stopped with EST-0104 (t14, t15).  |
-|      |                                          |          |                                        |                                    |
 +------+------------------------------------------+----------+----------------------------------------+------------------------------------+
 | D4   | Every interface had -min 0.0 against the | high     | Hold budgets of -(pin skew 0.10 + hold | Constraints changed and repaired   |
 |      | mean register arrival. The model asked   |          | margin 0.05) = -0.15 ns on every       | in trials t8 and t13 up to the eco |

@@ -7,7 +7,7 @@ the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns setup uncertainty,
 with ideal clocks before the clock tree. From r09 on it is sign-off's, with
 extracted parasitics, and rows marked "flow constraints" come from the flow's
 own report after the clock tree. Each run has a record beside this file, and
-the sign-off record is ``signoff.csv`` (the figures of r33).
+the sign-off record is ``signoff.csv`` (the figures of r35).
 
 .. list-table::
    :header-rows: 1
@@ -314,6 +314,16 @@ the sign-off record is ``signoff.csv`` (the figures of r33).
      - make signoff with --record (commit d5fe51a; stages to detailed route
        from r31); SIGNOFF PASS
      - +0.049
+     - 0.000
+     - +0.044 (shift, fast)
+     - 0
+     - 0
+     - 3,157.4 x 1,976.9
+   * - r35_clock_path_slew
+     - a965416
+     - make signoff with --record (commit a5dfc95; stages to detailed route
+       from r31); SIGNOFF PASS
+     - +0.040
      - 0.000
      - +0.044 (shift, fast)
      - 0

@@ -10,33 +10,34 @@ the host loads state and coefficients over AXI4-Lite. The block is one flat
 hard macro in IHP SG13G2 at 117.5 MHz, with 14 `RM_IHPSG13_1P_512x64_c2_bm_bist`
 macros, full scan and memory BIST.
 
-![Voice array as routed, run r33: cache macros in two pair rows, state and coefficient macros in the south row, the refill logic in the west strip and the decoder, directory and mix accumulators in the east column](runs/layout.png)
+![Voice array as routed, run r35: cache macros in two pair rows, state and coefficient macros in the south row, the refill logic in the west strip and the decoder, directory and mix accumulators in the east column](runs/layout.png)
 
 `make signoff` rebuilds the block from a clean checkout to a routed GDS and
 runs the whole `signoff` run and every own check. The present layout is run
-r33: `make signoff` of commit d5fe51a with `--record` added to the
-`signoff` run (`runs/r33_clock_leaves.rst`). Its stages from synthesis to
-detailed route have the inputs of r31 (the flow of commit 7c63152, RTL
-a965416) and were taken from r31's build by their input stamps; the eco
-stage with the moved and cloned clock leaves, the eco-last stage, the GDS
-and the views were built for r33 from commit a2756d6, whose flow files
-d5fe51a keeps. The layout carries the RTL mends of the
-AXI valid outputs in reset and of the 6-lane windows over three blocks, and
-the flow of the release 1.1 work: the designed clock tree, the reinforced
-grid, the corrected current model, hold budgets of -0.15 ns and the eco
-stage's hold repair after its last reroute. Its sign-off is
+r35: `make signoff` of commit a5dfc95 with `--record` added to the `signoff`
+run (`runs/r35_clock_path_slew.rst`). Its stages from synthesis to detailed
+route have the inputs of r31 (the flow of commit 7c63152, RTL a965416) and
+were taken from r31's build by their input stamps; the eco stage, which
+holds the routed clock leaves to 0.18 ns and the tree's other nets to 0.27
+ns at slow, the eco-last stage, the GDS and the views were built for r35
+from commit 3a08c42, whose flow files a5dfc95 keeps. The layout carries the
+RTL mends of the AXI valid outputs in reset and of the 6-lane windows over
+three blocks, and the flow of the release 1.1 work: the designed clock tree,
+the reinforced grid, the corrected current model, hold budgets of -0.15 ns
+and the eco stage's hold repair after its last reroute. Its sign-off is
 **SIGNOFF PASS**: 30 checks pass (slack, clocks, electrical, drc, lvs and
 rebuilt among them), and frozen, levels, faults and record are not
-applicable (record wrote `runs/signoff.csv`). Setup is +0.049 ns and hold +0.044 ns, the port registers lie
-within 0.238 ns of their mean and the clock pins reach 127.5 ps at
-typical. Of the own checks, the clock report fails on the routed tree's
-clock-path slew, which `signoff/pending` lists with its spread and the other
-open rows (Status, below); the floorplan, scan shift, scan capture,
-four-state, TopMetal2, load-case, BIST netlist, timed BIST and scan shift
-(slow and fast), check-views and trial-top (check-views-top) checks pass.
-`make signoff` therefore ends with an error from the clock report alone.
-The commits after d5fe51a change only documents and the sign-off record
-from r33.
+applicable (record wrote `runs/signoff.csv`). Setup is +0.040 ns and hold
++0.044 ns, the port registers lie within 0.237 ns of their mean, the clock
+pins reach 130.5 ps at typical and every clock tree pin stays within the
+0.30 ns clock-path limit (0.254 ns at slow). Every own check passes: the
+floorplan, scan shift, scan capture, four-state, clock report, TopMetal2,
+load-case, BIST netlist, timed BIST and scan shift (slow and fast),
+check-views and trial-top (check-views-top) checks, so `make signoff` ends
+without an error. No ECO script or metal patch stands for the clock repair:
+it is a step of the eco stage, which r35 ran anew on r31's route. The
+commits after a5dfc95 change only documents, the texts of the pending rows
+and the sign-off record from r35.
 
 Release 1.0 is commit 11673db, built by run r27, and the closing run r29
 (`make signoff` of commit c31aec8) repeated it with **SIGNOFF PASS** and
@@ -52,7 +53,7 @@ are `doc/release_notes.rst`. Release 1.1 is not built.
 | Sign-off | SIGNOFF PASS, 30 checks passed |
 | Release bars (`--release`) | SIGNOFF PASS, 30 checks passed |
 | Own checks | all pass except the load case on the RTL register activity |
-| Deliverables | `views/` at commit 11673db (LEF, Liberty, SDC; the folder now holds r33's); GDS, netlist and SPEF by SHA-256 in `doc/release_manifest.rst` |
+| Deliverables | `views/` at commit 11673db (LEF, Liberty, SDC; the folder now holds r35's); GDS, netlist and SPEF by SHA-256 in `doc/release_manifest.rst` |
 | Open | load-case drop and current density on the RTL register activity; the core clock's 0.5 ns spread aim |
 
 Closed in the release: the specification and review table, the Murphi
@@ -77,62 +78,63 @@ and the fast cell delays, and both pass at each corner. The closing run r29,
 `make signoff` of commit c31aec8 with all of these checks, repeated r27's
 database and passed every one of them.
 
-## Clock tree and eco stage of r33
+## Clock tree and eco stage of r35
 
 The designed tree of the release 1.1 work, routed, against its own targets.
-Clock figures are from `make report-clock-tree` on r33's final database with
-its extracted parasitics; r31 is the same tree before the eco stage moved
-and cloned its slow leaves.
+Clock figures are from `make report-clock-tree` on r35's final database with
+its extracted parasitics.
 
-| Item | Target | r33 | r31 |
-|---|---|---|---|
-| core_clk sink spread | at most 0.5 ns, routed | 1.063 ns at slow (2.618 to 3.681 ns), 0.607 ns at fast | 1.207 ns at slow, 0.649 ns at fast |
-| Clock-path slew at slow | 0.30 ns at every tree pin (constraints, clock report) | core_clk 0.474 ns (12 pins over), ctrl_clk 0.340 ns at its root buffer's input, scan_clk 13 pins over | core_clk 0.471 ns (14 pins), scan_clk 15 pins |
-| Insertion delay at slow | aim 2.5 ns | core_clk 2.894 ns mean, 3.681 ns latest; ctrl_clk 3.040 ns mean | 2.899 ns mean, 3.823 ns latest |
-| Clock cells | leaves of at most 8 sinks | 3,130 buffers, 12 inverters and 127 gates on core_clk; 44 buffers and 2 gates on ctrl_clk | 3,147 buffers |
-| Sign-off clocks | port registers within 0.5 ns of the mean; clock-pin slew 150 ps at typical | pass: 0.238 ns (core_clk, slow), 0.182 ns (ctrl_clk); 127.5 ps at typical | fail: 0.533 ns, 181 ps |
-| Eco stage's clock leaves | every leaf into registers at most 0.18 ns at slow, extracted | 14 over at first: 3 drivers upsized, 11 moved to their loads and 5 cloned; 3 moved again on the second reading, none over on the third | 14 over: 3 upsized, 11 split behind new buffers; not read again |
-| Eco-last stage | no setup path under 0.05 ns, no pin over its limit, on the flow's extraction | 2 detours cloned, 1 slow driver buffered, 24 hold buffers, 1 buffer upsized for capacitance; +0.050 ns setup at the end | stage not in the flow |
+| Item | Target | r35 |
+|---|---|---|
+| Clock-path slew | 0.30 ns at every tree pin, every mode and corner (constraints, clock report) | pass, 6 of 6 mode and corner runs: worst 0.240 ns on core_clk (a decision-gate branch buffer's input) and 0.254 ns on ctrl_clk and scan_clk at slow; 0.184 ns at fast |
+| core_clk sink spread | at most 0.5 ns, routed | 0.886 ns at slow (2.484 to 3.371 ns), 0.487 ns at fast |
+| Insertion delay at slow | aim 2.5 ns | core_clk 2.815 ns mean, 3.371 ns latest; ctrl_clk 2.968 ns mean |
+| Clock cells | leaves of at most 8 sinks | 3,143 buffers, 12 inverters and 127 gates on core_clk; 45 buffers and 2 gates on ctrl_clk |
+| Sign-off clocks | port registers within 0.5 ns of the mean; clock-pin slew 150 ps at typical | pass: 0.236 ns (core_clk, slow), 0.237 ns (ctrl_clk); 130.5 ps at typical |
+| Eco stage's clock leaves | every leaf into registers at most 0.18 ns at slow, extracted | 14 over at first: 3 drivers upsized, 11 moved to their loads and 5 cloned; 3 moved again on the second reading, none over on the third |
+| Eco stage's clock branches | every other tree net at most 0.27 ns at slow, extracted | 8 over at first: 3 buffer drivers upsized to `sg13g2_buf_16`, 11 repeaters on the trunk, spine, decision-gate and ctrl_clk nets; 2, then 1, over on the next readings (3 more repeaters), none on the fourth |
+| Eco-last stage | no setup path under 0.05 ns, no pin over its limit, on the flow's extraction | 1 detour cloned, 1 slow driver buffered, 5 hold buffers; +0.040 ns setup and no pin over a limit at the end |
 
 ## Targets and results
 
-The figures of this table are run r33's, the present layout, unless a row
+The figures of this table are run r35's, the present layout, unless a row
 names another run. Timing is `signoff`'s, with extracted parasitics at the
-slow (1.08 V, 125 C), typical and fast corners and 5% OCV. Run r33 is
-`make signoff` of commit d5fe51a with `--record` added, on r31's stages up
-to detailed route and r33's eco, eco-last and GDS (`runs/r33_clock_leaves.rst`).
+slow (1.08 V, 125 C), typical and fast corners and 5% OCV. Run r35 is
+`make signoff` of commit a5dfc95 with `--record` added, on r31's stages up
+to detailed route and r35's eco, eco-last and GDS (`runs/r35_clock_path_slew.rst`).
 Run r29 is release 1.0's closing run, `make signoff` of commit c31aec8 in a
 fresh clone (`runs/r29_closing_run.rst`).
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Voices a frame | 512 | 512 | bench `test=workload`, sign-off of r33 |
+| Voices a frame | 512 | 512 | bench `test=workload`, sign-off of r35 |
 | Slot latency, state read to mix accumulate | at most 28 cycles | 24 | same run |
 | Strobe to last mix beat | at most 2,100 cycles | 2,088 | same run |
-| Bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 15 of 15 bench items; by the design's bench alone 99.7% lines, 99.3% branches and 96.7% of the mutants; with the probed bench 100% lines, 99.7% branches and every mutant | r33 |
-| Netlist simulation | the bench on the synthesized and final netlists | 22 of 22 runs pass | r33 |
-| Equivalence, RTL match | proved | equiv and rtl pass | r33 |
-| Core clock, setup at slow with 5% OCV | 8.51 ns, WNS >= 0 | +0.049 ns (func and bist) | r33 |
-| Hold at slow and fast | >= 0 | +0.044 ns (shift, fast) | r33 |
-| Clocks | port registers within 0.5 ns of the mean; clock-pin slew 150 ps at typical | pass (21 of 21): core_clk port registers within 0.238 ns of the mean at slow, ctrl_clk within 0.182 ns; clock-pin slew 127.5 ps at typical. The sinks still spread 1.063 ns at slow and 12 core_clk tree pins exceed the 0.30 ns clock-path limit (`make report-clock-tree`, pending rows) | r33 |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass (28 of 28 items) | r33 |
-| Port budgets and constraints | 4.7, 3.4 and 8.5 ns | sdc, constrained and exceptions pass | r33 |
-| Crossings, structure | listed schemes; no unlisted latch, constant or unread port | pass | r33 |
-| Utilization | 52% at start | 53.0% placed, 55.4% routed | r33 |
-| Outline | 1.6:1 | core 3,157.44 x 1,976.94 um (frozen) | r33, floorplan check |
-| Size | planned 32,000 instances; bar 64,000 | 53,372 cells after synthesis without buffers and ties (size passes) | r33 |
-| Global-route overflow | 0 | 0 (32.57% of the resources) | r31's global route, which r33 keeps |
-| Routing, antennas | clean | pass (routing 6 of 6, antenna; 0 router violations) | r33 |
-| DRC, LVS | clean | lvs and drc pass (0 markers); the command does not check density | r33 |
-| Power and static IR drop, workload | 1.6% at 1 x | 88.2 mW from the gate-level workload (clock network 27.3 mW), every filter at maximum resonance; ir passes (0.31% VDD, 0.28% VSS) | r33 (r29: 84.8 mW) |
-| Static IR drop and electromigration, both load cases | 2% at 1.25 x; 70% of the DC limit | pass on every source: workload gate-level 0.46%, timed netlist 0.53%, propagated RTL 0.86% (38.8%, Metal1); BIST gate-level 1.06%, propagated RTL 1.10% (36.1%, Metal5), all VDD | `make check-load-case-ir` on r33 (`runs/load_case_ir.rst` is still r29's page) |
-| Scan, four-state on the final netlist | chains intact; no unknown control output | 8 chains intact; no unknown control output in 411 edges (zero-delay) | own checks on r33 |
-| Scan capture on the final netlist | every captured bit equal to the RTL clocked once from the same state | pass: 21,418 captured bits, 0 differ (zero-delay, 2 patterns) | `make check-scan-capture` on r33 |
-| BIST on the final netlist | bist_fail 0 | bist_done 5,128 cycles after bist_start, bist_fail 0 and BIST_FAIL_MAP 0 on 14 macros (zero-delay) | `make check-bist-netlist` on r33 |
-| Scan shift and BIST with cell delays | as at zero delay, no unknown output | slow and fast: scan chains intact, `bist_done` 5,128 cycles after `bist_start` as at zero delay | `make check-scan-timed` and `make check-bist-netlist-timed` on r33 |
-| Views read back in a trial top | port timing within 0.10 ns of flat timing | pass: largest difference -0.036 ns (slow, `s_axil_arvalid` setup) and -0.006 ns (fast); `s_axil_bvalid` within 0.022 ns; check-views passes | `make check-views-top` on r33 |
-| Hand-off views | LEF with taps, Liberty per corner, netlist, SPEF, SDC | built from r33 and committed in `views/`; sign-off's rebuilt check passes on them (7 of 7) | r33 |
-| TopMetal2 | nothing drawn | no shape | `make check-topmetal2` on r33 |
+| Bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 15 of 15 bench items; by the design's bench alone 99.7% lines, 99.3% branches and 96.7% of the mutants; with the probed bench 100% lines, 99.7% branches and every mutant | r35 (probed bench); design's bench alone from r29's `--release` run |
+| Netlist simulation | the bench on the synthesized and final netlists | 22 of 22 runs pass | r35 |
+| Equivalence, RTL match | proved | equiv and rtl pass | r35 |
+| Core clock, setup at slow with 5% OCV | 8.51 ns, WNS >= 0 | +0.040 ns (func and bist) | r35 |
+| Hold at slow and fast | >= 0 | +0.044 ns (shift, fast) | r35 |
+| Clocks | port registers within 0.5 ns of the mean; clock-pin slew 150 ps at typical | pass (21 of 21): core_clk port registers within 0.236 ns of the mean at slow, ctrl_clk within 0.237 ns; clock-pin slew 130.5 ps at typical | r35 |
+| Clock-path slew | 0.30 ns at every clock tree pin, every mode and corner | pass (6 of 6 mode and corner runs): worst 0.254 ns at slow (ctrl_clk and scan_clk), 0.240 ns on core_clk, 0.184 ns at fast | `make report-clock-tree` on r35 |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass (28 of 28 items) | r35 |
+| Port budgets and constraints | 4.7, 3.4 and 8.5 ns | sdc, constrained and exceptions pass | r35 |
+| Crossings, structure | listed schemes; no unlisted latch, constant or unread port | pass | r35 |
+| Utilization | 52% at start | 53.0% placed, 55.4% routed | r35 |
+| Outline | 1.6:1 | core 3,157.44 x 1,976.94 um (frozen) | r35, floorplan check |
+| Size | planned 32,000 instances; bar 64,000 | 53,372 cells after synthesis without buffers and ties (size passes) | r35 |
+| Global-route overflow | 0 | 0 (32.57% of the resources) | r31's global route, which r35 keeps |
+| Routing, antennas | clean | pass (routing 6 of 6, antenna; 0 router violations) | r35 |
+| DRC, LVS | clean | lvs and drc pass (0 markers); the command does not check density | r35 |
+| Power and static IR drop, workload | 1.6% at 1 x | 88.3 mW from the gate-level workload (clock network 27.5 mW), every filter at maximum resonance; ir passes (0.31% VDD, 0.25% VSS) | r35 (r29: 84.8 mW) |
+| Static IR drop and electromigration, both load cases | 2% at 1.25 x; 70% of the DC limit | pass on every source: workload gate-level 0.46%, timed netlist 0.53%, propagated RTL 0.86% (38.8%, Metal1); BIST gate-level 1.06%, propagated RTL 1.10% (36.1%, Metal5), all VDD | `make check-load-case-ir` on r35 (`runs/load_case_ir.rst` is r29's page, which the release notes give) |
+| Scan, four-state on the final netlist | chains intact; no unknown control output | 8 chains intact; no unknown control output in 411 edges (zero-delay) | own checks on r35 |
+| Scan capture on the final netlist | every captured bit equal to the RTL clocked once from the same state | pass: 21,418 captured bits, 0 differ (zero-delay, 2 patterns) | `make check-scan-capture` on r35 |
+| BIST on the final netlist | bist_fail 0 | bist_done 5,128 cycles after bist_start, bist_fail 0 and BIST_FAIL_MAP 0 on 14 macros (zero-delay) | `make check-bist-netlist` on r35 |
+| Scan shift and BIST with cell delays | as at zero delay, no unknown output | slow and fast: scan chains intact, `bist_done` 5,128 cycles after `bist_start` as at zero delay | `make check-scan-timed` and `make check-bist-netlist-timed` on r35 |
+| Views read back in a trial top | port timing within 0.10 ns of flat timing | pass: largest difference -0.043 ns (slow) and -0.009 ns (fast), both at `s_axil_wdata[31]` setup; `s_axil_bvalid` within 0.028 ns; check-views passes | `make check-views-top` on r35 |
+| Hand-off views | LEF with taps, Liberty per corner, netlist, SPEF, SDC | built from r35 and committed in `views/`; sign-off's rebuilt check passes on them (7 of 7) | r35 |
+| TopMetal2 | nothing drawn | no shape | `make check-topmetal2` on r35 |
 
 ## RTL freeze
 
@@ -140,7 +142,7 @@ The RTL is frozen at commit a965416. It changed after the first freeze
 (30ded86) for two faults that cases run against the requirements found: the
 AXI valid outputs during a reset and the 6-lane windows that span three blocks
 (run record r31). The mended RTL was laid out by a new run from synthesis
-(r31, then r33 from its detailed route), not by an ECO of release 1.0's
+(r31, then r35 from its detailed route), not by an ECO of release 1.0's
 database, so no ECO script or metal patch stands for the mends. The outline,
 macros and taps did not change. The die is
 3,177.60 x 1,999.62 um and the
@@ -162,24 +164,24 @@ a review finding or a failing test.
 ## Status
 
 Release 1.0 (r27) and the closing run r29 are signed off with every own
-check passing. The present layout r33 is signed off by the `signoff` run
+check passing. The present layout r35 is signed off by the `signoff` run
 (**SIGNOFF PASS**, 30 checks). `signoff/pending` lists what its own checks
 and aims leave open:
 
-- The designed clock tree meets its spread and slew limits on the placement
-  estimate only. Routed in r33 it spreads 1.063 ns at slow, 12 tree pins of
-  the core clock reach up to 0.474 ns of slew against the 0.30 ns clock-path
-  limit (`make report-clock-tree` fails), and the root buffer of ctrl_clk
-  sees 0.340 ns behind the long wire from the port. A balance on the routed
-  lengths stopped with EST-0104 in two attempts (t14, t15). The insertion
-  delay, 2.894 ns mean at slow, is above the 2.5 ns aim. The clock network's
-  27.3 mW is summed from sign-off's power of each instance over its clock
-  group; no clock power of its own is measured.
+- The designed clock tree is balanced on the placement estimate only.
+  Routed in r35 its core clock spreads 0.886 ns at slow against the 0.5 ns
+  limit (0.487 ns at fast), and its insertion delay, 2.815 ns mean at slow,
+  is above the 2.5 ns aim. A balance on the routed lengths stopped with
+  EST-0104 in two attempts (t14, t15). Every tree pin is within the 0.30 ns
+  clock-path limit. The clock network's power is summed from sign-off's
+  power of each instance over its clock group; no clock power of its own
+  is measured.
 - The published insertion delay, the model's input hold at each port and
   the trial top's own hold at slow and fast (D4) have not been redone on
-  r33's views.
+  r35's views; `make check-views-top` on them reads the trial top's worst
+  hold slack as +0.161 ns at slow and -0.208 ns at fast.
 - The worst setup path (directory select) has a placement fix on trial at
-  global placement and clock tree only; it is not in the flow, and r33 meets
+  global placement and clock tree only; it is not in the flow, and r35 meets
   setup there through the eco-last stage's detour repair.
 - Release 1.1 is not built: one `make signoff` of one commit with the
   release bars, `runs/signoff.csv` recorded from it and the manifest written
@@ -203,7 +205,7 @@ exceed the 64,000 of the size bar, which sign-off applies at 4 lanes.
 | LANES | Taps | Macros | Cells | Flops | Bench |
 |---|---|---|---|---|---|
 | 3 | 12 | 14 | 49,073 | 10,573 | 5 of 5 runs pass |
-| 4 | 16 | 14 | 53,376 | 10,724 | 15 of 15 sign-off bench items pass (r33) |
+| 4 | 16 | 14 | 53,376 | 10,724 | 15 of 15 sign-off bench items pass (r35) |
 | 5 | 20 | 15 | 56,221 | 11,137 | 5 of 5 runs pass |
 | 6 | 24 | 15 | 64,189 | 12,352 | 5 of 5 runs pass |
 
@@ -221,39 +223,45 @@ These were found by the runs or by reading, and are not yet answered.
 
 - Setup margin rests on the eco stage's sizing to 0.05 ns and on the
   eco-last stage's repair of detours. Before them, the routed database read
-  -0.452 ns on the flow constraints (r21) and -0.506 ns in r33, and the
+  -0.452 ns on the flow constraints (r21) and -0.454 ns in r35, and the
   macro reads remain the longest paths (6.8 ns access at slow). The worst
-  path fans `directory.part[0].select` out to eight 64:1 muxes; in r33 its
-  NAND gate and buffer were placed 1.8 mm away beside the gate's other load,
-  and the eco-last stage cloned them back beside the path. A placement with
-  the directory cut into tiles took placed WNS from -4.024 to +0.141 ns but
-  left that path the worst after the clock tree (+0.042 ns), and it has not
-  been routed (run record r30 eco hold).
+  path fans `directory.part[0].select` out to eight 64:1 muxes, and the
+  tree of NAND gates and buffers behind it is placed far from the path: the
+  eco-last stage clones such cells back beside it (one detour in r35). A
+  placement with the directory cut into tiles took placed WNS from -4.024
+  to +0.141 ns but left that path the worst after the clock tree
+  (+0.042 ns), and it has not been routed (run record r30 eco hold).
 - The designed clock tree is balanced on the placement estimate, which
-  misses the routed detours of the trunk and its branches (r33: 1.063 ns of
-  spread routed; r29, with the builder's stock tree, 1.47 ns). The tree
-  step leaves some leaf drivers of gated branches in a channel 500 to
-  1,000 um from their registers (r31); the eco stage moves them to their
-  loads after routing, on the extracted wires, and not before. Its trunk
-  takes the default width and spacing, since under a rule of twice both the
-  eco stage's detailed reroute stopped with DRT-0206 on the trunk nets, and
-  the eco stage holds every clock cell in place.
+  misses the routed detours of the trunk and its branches (r35: 0.886 ns of
+  spread routed). The tree step leaves some leaf drivers of gated branches
+  in a channel 500 to 1,000 um from their registers, and trunk arms and
+  branch nets of 600 to 1,000 um whose routed slew exceeds the clock-path
+  limit; the eco stage moves and clones those leaf drivers and puts
+  repeaters on those nets after routing, on the extracted wires, and not
+  before. Each repeater adds a stage to its branch that the balance did not
+  count. Its trunk takes the default width and spacing, since under a rule
+  of twice both the eco stage's detailed reroute stopped with DRT-0206 on
+  the trunk nets, and the eco stage holds every clock cell in place.
 - The paths from `rst_n` and `ctrl_rst_n` through the gates that hold the
   AXI valid outputs low are false paths (constraints, with the reason), and
   only the bench (`test=reset_valid`) checks that the outputs are low while
   the pins are low.
 - The eco and eco-last stages mend limit faults by script (a buffer for the
   far loads of an overloaded net, the next drive strength for a slow
-  driver, a moved or cloned driver of a slow clock leaf) because
-  repair_design stops on the routed database with RSZ-0074. They read the
-  limits as the functional mode holds the test pins. The eco-last stage's
+  driver, a moved or cloned driver of a slow clock leaf, a repeater on a
+  slow clock branch) because repair_design stops on the routed database
+  with RSZ-0074. They read the limits as the functional mode holds the test
+  pins. The eco-last stage's
   detour repair copies the cells of a failing path by script, since the eco
   stage's setup repair runs with sizing and pin swaps alone. The antenna, metal space
   and fill steps stand twice, in `flow/eco.tcl` and in `flow/eco_route.tcl`
   for the eco-last stage, and so do the next-drive search, the limit report
   reading and the extraction session, in `flow/eco_limits.tcl` and
-  `flow/eco_last.tcl`: folding the eco stage onto shared procedures changes
-  its input stamp and runs it again, which has not been done.
+  `flow/eco_last.tcl`. The loop that takes a group of loads' centre and
+  pins stands in `flow/clock_tree.tcl`, `flow/cts.tcl` and, beside the
+  leaf repair's `centre_of_loads`, in the eco stage's branch repair.
+  Folding these onto shared procedures changes the input stamps of the
+  clock tree or eco stage and runs them again, which has not been done.
 - The detailed router reports no violation where the kit's deck finds a
   notch (a 5 nm jog on Metal2 in r15). The eco stage checks Metal2 to Metal5
   against the kit's space rule with KLayout and routes the nets at its
@@ -363,7 +371,7 @@ These were found by the runs or by reading, and are not yet answered.
 | `.ci/run` | the test command: `make ci` |
 | `make ci` | `signoff` on lock, design, bench, coverage and mutants; the flow through placement; the floorplan check and its failing case; `signoff --early` on the placed database |
 | `make synth`, `floorplan`, `pdn`, `global-place`, `place` | one flow stage each, into `build/flow/`; a stage reruns only when its inputs' content changes |
-| `make cts`, `global-route`, `route`, `eco`, `gds` | clock trees, global route with repair of slew, capacitance, setup and hold in up to three rounds, detailed route with antennas and fill, timing repair on the extracted routed database, and the final database, netlist, DEF and GDS |
+| `make cts`, `global-route`, `route`, `eco`, `eco-last`, `gds` | clock trees, global route with repair of slew, capacitance, setup and hold in up to three rounds, detailed route with antennas and fill, the repair of limits, clock leaves and clock branches and then of timing on the extracted routed database, the last repair of detours, limits and hold on a new extraction, and the final database, netlist, DEF and GDS |
 | `make signoff` | rebuilds every stage as needed, then the whole `signoff` run, the hand-off views and every own check on the final database |
 | `make views` | the hand-off views in `build/flow/views/`: abstract LEF with the supply taps, Liberty models at slow, typical and fast, netlist, SPEF per corner, SDC per mode and the GDS |
 | `make timing`, `density`, `image`, `cts-timing`, `final-timing`, `final-image`, `congestion-image` | reports and pictures by stage; the congestion picture is the GUI's routing heat map of the global-route database, from blue (empty) to red (full), where the macros read full because they block Metal1 to Metal4 |
