@@ -19,7 +19,7 @@ SIGNOFF     := signoff run signoff/$(DESIGN).toml -j $(THREADS)
 export STAGE_DIR := $(BUILD)
 
 .PHONY: all synth floorplan pdn global-place place timing early check-floorplan \
-        test-check-floorplan density image ci ci-flow ci-signoff clean-flow FORCE
+        test-check-floorplan density image ci ci-flow ci-signoff ci-faults clean-flow FORCE
 
 all: place
 
@@ -223,7 +223,12 @@ ci-flow: $(BUILD)/4_place.odb
 	$(MAKE) test-check-floorplan
 	$(MAKE) early
 
-ci: ci-signoff ci-flow
+# The planted faults of the reset values that only a reset in mid-operation
+# shows: the bench's runs must catch both.
+ci-faults:
+	$(MAKE) test-bench-faults BENCH_FAULTS="bist_compare_not_reset refill_beat_not_reset"
+
+ci: ci-signoff ci-faults ci-flow
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -317,6 +317,7 @@ module voice_array_tb;
   int           memory_ar_percent = 100;
   int           memory_gap_percent = 0;
   int           memory_outstanding_limit = 32;
+  bit           memory_hold_second = 0;   // offer no second beat while set
   int           sample_profile = SAMPLES_MODERATE;
   int           beat_index = 0;
   bit [1:0]     first_response = 0;
@@ -441,7 +442,7 @@ module voice_array_tb;
         !random_percent(memory_gap_percent)) begin
       longint slot;
       slot = next_slot_edge(bursts[0].channel, tick + 1);
-      if (beat_index == 0 || slot > tick + 1 + MEMORY_GUARD) begin
+      if (beat_index == 0 || (!memory_hold_second && slot > tick + 1 + MEMORY_GUARD)) begin
         rvalid_next = 1;
         rdata_next  = memory_beat(bursts[0].address, beat_index);
         rresp_next  = beat_response(bursts[0].address, beat_index);

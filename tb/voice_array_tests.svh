@@ -483,6 +483,8 @@ function automatic bit place_stuck_cell(string name, output bit [31:0] expected_
 `endif
 endfunction
 
+localparam int BIST_CUT_EDGE = 2000;
+
 task automatic test_bist();
   voice_setting voices [int];
   bit [1:0]     response;
@@ -500,6 +502,29 @@ task automatic test_bist();
   host_write(state_address(0, 4, 0), 32'h1234_5678);
   check_counters();
   if (bist_done !== 1'b0) bench_fail("bist: bist_done high before the test was started");
+
+  // March C- cut by a core reset in up(r1, w0), which spans edges s + 1,538
+  // to s + 2,561. Compares fall on every other edge there, so the two cuts,
+  // one edge apart, find every collar comparing at one of them. A reset
+  // clears every fail bit, so none may show after it, nor in the full run.
+  for (int cut = 0; cut < 2; cut++) begin
+    bist_start = 1'b1;
+    wait_cycles(BIST_CUT_EDGE + cut);
+    rst_n = 1'b0;
+    $display("bist: rst_n falls %0d edges after bist_start rose", BIST_CUT_EDGE + cut);
+    wait_cycles(CORE_RESET_MIN);
+    bist_start = 1'b0;
+    rst_n = 1'b1;
+    model.bist_reset(cycle);
+    wait_cycles(8);
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0)
+      bench_fail($sformatf("bist: bist_done or bist_fail high after a core reset %0d edges into March C-", BIST_CUT_EDGE + cut));
+    host_read(ADDRESS_BIST_FAIL_MAP, data);
+    if (data != 32'h0)
+      bench_fail($sformatf("bist: BIST_FAIL_MAP reads 0x%08h after a core reset %0d edges into March C-, expected 0",
+                           data, BIST_CUT_EDGE + cut));
+    check_status(1, 0, 0);
+  end
 
   bist_start = 1'b1;
   started    = cycle;
@@ -640,6 +665,28 @@ task automatic test_reset_alone();
   host_wait(waiting_id, waiting);
   set_run(1);
   wait_sweeps(3);
+
+  // Core reset between the two beats of a refill: the first beat is in the
+  // banks and the second is held at the memory when rst_n falls. Every later
+  // refill must put each beat into its own banks, or the channels that play
+  // its samples leave the model's mix.
+  memory_latency     = 60;
+  memory_hold_second = 1;
+  for (int channel = 12; channel < 16; channel++) keyon_voice(channel, region_block(channel, 4000 + random_below(1000)));
+  start = cycle;
+  while (beat_index != 1 && cycle < start + 4 * FRAME_CYCLES) step();
+  if (beat_index != 1) bench_fail("bench: no first beat of a refill taken to cut with a core reset");
+  wait_cycles(16);
+  if (m_axi_rready !== 1'b1) bench_fail("bench: the first beat of the cut refill was not written within 16 cycles");
+  $display("reset: rst_n falls at edge %0d with the first beat of the refill of 0x%08h written and the second held",
+           cycle, bursts.size() != 0 ? bursts[0].address : 32'h0);
+  pulse_core_reset();
+  memory_hold_second = 0;
+  wait_cycles(COUNTER_QUIET + 8);
+  check_counters();
+  wait_sweeps(2);
+  for (int channel = 0; channel < 8; channel++) keyon_voice(channel, region_block(channel, 5000 + random_below(1000)));
+  wait_sweeps(4);
   quiesce();
   check_counters();
 endtask

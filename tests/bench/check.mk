@@ -16,5 +16,8 @@ check-lanes:
 	done; \
 	exit $$status
 
+# BENCH_FAULTS names some of the cases; empty runs every one.
+BENCH_FAULTS ?=
+
 test-bench-faults:
-	THREADS=$(CHECK_THREADS) tests/bench/test_check_bench.sh $(BENCH_CHECKS)/cases
+	THREADS=$(CHECK_THREADS) tests/bench/test_check_bench.sh $(BENCH_CHECKS)/cases $(BENCH_FAULTS)

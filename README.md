@@ -216,6 +216,18 @@ refill that skips the directory or writes the banks, AXI valid outputs left
 unmasked in reset, and at 6 lanes an early refill that writes the half's last
 word, a window that takes more than the first 15 samples of an early half, or
 early bits kept over a key-on) and fails unless the bench catches every one.
+Two more cases leave out a reset value that only a reset in mid-operation
+shows at the ports, and `make ci` runs them. Without the reset of a collar's
+registered compare flag (`bist_compare_not_reset`), `test=bist` sees every
+fail bit set in BIST_FAIL_MAP (0x00003fff) after the first of its two core
+resets in up(r1, w0), 2,000 and 2,001 edges after `bist_start` rises, since
+the flag left high compares the held read data against the reset
+background. Without the reset of the prefetch cache's second-beat flag
+(`refill_beat_not_reset`), `test=reset_alone`, whose last core reset falls
+with a refill's first beat written and its second held at the memory, sees a
+mix beat differ from the reference model's after the key-ons that follow,
+since every later refill writes its beats into the other beat's banks.
+`BENCH_FAULTS="NAME ..."` runs only the named cases.
 
 ## Known weaknesses
 
@@ -369,7 +381,7 @@ These were found by the runs or by reading, and are not yet answered.
 | Command | What it does |
 |---|---|
 | `.ci/run` | the test command: `make ci` |
-| `make ci` | `signoff` on lock, design, bench, coverage and mutants; the flow through placement; the floorplan check and its failing case; `signoff --early` on the placed database |
+| `make ci` | `signoff` on lock, design, bench, coverage and mutants; the two planted reset-value faults of `make test-bench-faults`; the flow through placement; the floorplan check and its failing case; `signoff --early` on the placed database |
 | `make synth`, `floorplan`, `pdn`, `global-place`, `place` | one flow stage each, into `build/flow/`; a stage reruns only when its inputs' content changes |
 | `make cts`, `global-route`, `route`, `eco`, `eco-last`, `gds` | clock trees, global route with repair of slew, capacitance, setup and hold in up to three rounds, detailed route with antennas and fill, the repair of limits, clock leaves and clock branches and then of timing on the extracted routed database, the last repair of detours, limits and hold on a new extraction, and the final database, netlist, DEF and GDS |
 | `make signoff` | rebuilds every stage as needed, then the whole `signoff` run, the hand-off views and every own check on the final database |
