@@ -110,7 +110,7 @@ fresh clone (`runs/r29_closing_run.rst`).
 | Voices a frame | 512 | 512 | bench `test=workload`, sign-off of r35 |
 | Slot latency, state read to mix accumulate | at most 28 cycles | 24 | same run |
 | Strobe to last mix beat | at most 2,100 cycles | 2,088 | same run |
-| Bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 15 of 15 bench items; by the design's bench alone 99.7% lines, 99.3% branches and 96.7% of the mutants; with the probed bench 100% lines, 99.7% branches and every mutant | r35 (probed bench); design's bench alone from r29's `--release` run |
+| Bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 15 of 15 bench items; by the design's bench alone 99.7% lines, 99.3% branches and 96.7% of the mutants; with the probed bench 100% lines, 99.7% branches and every mutant | r35 (probed bench); design's bench alone from r29's `--release` run; the bench of cadf838 gives the same figures (`signoff run --only lock,design,bench,coverage,mutants`, `runs/bench_reset_values.rst`) |
 | Netlist simulation | the bench on the synthesized and final netlists | 22 of 22 runs pass | r35 |
 | Equivalence, RTL match | proved | equiv and rtl pass | r35 |
 | Core clock, setup at slow with 5% OCV | 8.51 ns, WNS >= 0 | +0.040 ns (func and bist) | r35 |
@@ -227,7 +227,8 @@ background. Without the reset of the prefetch cache's second-beat flag
 with a refill's first beat written and its second held at the memory, sees a
 mix beat differ from the reference model's after the key-ons that follow,
 since every later refill writes its beats into the other beat's banks.
-`BENCH_FAULTS="NAME ..."` runs only the named cases.
+`BENCH_FAULTS="NAME ..."` runs only the named cases. The runs are in
+`runs/bench_reset_values.rst`.
 
 ## Known weaknesses
 
