@@ -49,7 +49,9 @@ printed ``PASS ... was caught`` for all 11 rows and ended with status 0.
 
 ``signoff run signoff/voice_array.toml --only
 lock,design,bench,coverage,mutants -j 6`` on cadf838 passed all five
-checks: bench 15 of 15 items, coverage 99.7% of lines and 99.3% of branches
-and mutants 96.7% (control 100%), each by the design's bench alone, and 512
-voices a frame in ``test=workload``. The layout checks were not run again,
+checks: bench 15 of 15 items; coverage 100% of lines (658 of 658) and
+99.7% of branches (295 of 296) with the probed bench, 99.7% and 99.3% by
+the design's bench alone; mutants 30 of 30 and 20 of 20 control mutants
+caught with the probed bench, 96.7% and 100% by the design's bench alone;
+and 512 voices a frame in ``test=workload``. The layout checks were not run again,
 since the RTL and the flow are unchanged.
