@@ -223,8 +223,8 @@ ci-flow: $(BUILD)/4_place.odb
 	$(MAKE) test-check-floorplan
 	$(MAKE) early
 
-# The planted faults of the reset values that only a reset in mid-operation
-# shows: the bench's runs must catch both.
+# The planted faults of two left-out reset values: the bench's runs must
+# catch both.
 ci-faults:
 	$(MAKE) test-bench-faults BENCH_FAULTS="bist_compare_not_reset refill_beat_not_reset"
 

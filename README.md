@@ -216,10 +216,12 @@ refill that skips the directory or writes the banks, AXI valid outputs left
 unmasked in reset, and at 6 lanes an early refill that writes the half's last
 word, a window that takes more than the first 15 samples of an early half, or
 early bits kept over a key-on) and fails unless the bench catches every one.
-Two more cases leave out a reset value that only a reset in mid-operation
-shows at the ports, and `make ci` runs them. Without the reset of a collar's
-registered compare flag (`bist_compare_not_reset`), `test=bist` sees every
-fail bit set in BIST_FAIL_MAP (0x00003fff) after the first of its two core
+Two more cases leave out a reset value, and `make ci` runs them. The bench's
+Verilator build starts every register at 0 at any seed, so a left-out reset
+value shows there only where a reset falls in mid-operation. From other start
+values, as on silicon, both faults also show after the power-up reset.
+Without the reset of a collar's registered compare flag
+(`bist_compare_not_reset`), `test=bist` sees every fail bit set in BIST_FAIL_MAP (0x00003fff) after the first of its two core
 resets in up(r1, w0), 2,000 and 2,001 edges after `bist_start` rises, since
 the flag left high compares the held read data against the reset
 background. Without the reset of the prefetch cache's second-beat flag
@@ -311,6 +313,12 @@ These were found by the runs or by reading, and are not yet answered.
   `cache[3]` on the final netlist (`make test-check-bist-netlist`). The RTL
   stuck runs are not part of the netlist simulations, and no coupling or
   address fault is injected.
+- The bench's Verilator build starts every register at 0 (`--x-initial
+  unique` without `+verilator+rand+reset+2`, whatever the seed), so no run
+  of the bench or of CI starts the block from other values, as silicon
+  does after power-up. Runs from random start values were made by hand
+  only: the RTL passes `test=bist` and `test=reset_alone` with seeds 1, 2,
+  3 and 5 (`runs/bench_reset_values.rst`); the other runs were not made so.
 - At 6 lanes no run has an early refill refused by a full queue or answered
   with an error, and `test=channels`, which is not among the runs of `make
   check-lanes`, fails its own check that a request was refused with the
